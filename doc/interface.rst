@@ -233,6 +233,9 @@ queued and in-flight training is dropped. The sweep of every bank starts,
 and no zero-bubble write, fill or training write-back is made until the last
 sweep has ended. The window stream is not interrupted: the window after the
 last one transferred continues from its T2, as without a flush.
+Edge F follows the completion of the write by the synchronizer's delay.
+A zero-bubble write made in that interval is kept until F clears the table,
+so windows loaded before F can hit it.
 ``FLUSH.busy`` is high from the completion of the write until the last sweep
 has ended. A flush written while one is busy is ignored.
 
@@ -442,8 +445,9 @@ write-back, a training read, a deferred read, lookup 0, lookup 1. A lookup
 that does not get it reports ``rsp*_l2_checked`` = 0. When both lookups are
 valid, lookup 1 never gets it. When lookup 1 loses it for that reason and
 then misses the first level, its block and offset enter a one-entry
-deferred register at edge *q*\ +2 (a later one is dropped while it is
-full). The deferred read takes the first SRAM cycle from edge *q*\ +3 on
+deferred register at edge *q*\ +2. A later one is dropped while the
+register is full, except at the edge at which the held entry takes its SRAM
+cycle, when the register takes the new entry. The deferred read takes the first SRAM cycle from edge *q*\ +3 on
 that the sweep and training leave, and fills the first level on a hit as a
 lookup would. It reports nothing at the ports. With ``ctl_l2_enable`` low no lookup or deferred read
 gets the SRAM cycle.

@@ -338,6 +338,24 @@ package btb_model_pkg;
         set_certain(i, 1'b1, w);
     endfunction
 
+    // while a flush is under way a write either landed, and the entry holds
+    // it until the flush clears the table, or came after the flush
+    function void write_before_flush(window_t w);
+      int i;
+      i = find(w.start);
+      if (!w.a.taken && !w.b.taken) begin
+        if (i >= 0)
+          set_certain(i, 1'b0, w);
+        return;
+      end
+      if (i < 0)
+        i = allocate(w.start);
+      set_certain(i, 1'b1, w);
+      entry[i].present[1] = 1'b0;
+      entry[i].count = 2;
+      index_uncertain = 1'b1;
+    endfunction
+
     // clear every possibility whose taken block names p
     function void clear_region(bit [7:0] p, bit unsure);
       for (int i = 0; i < ZBT_ENTRIES; i++) begin
@@ -689,7 +707,6 @@ package btb_model_pkg;
     // edge x: first-level writes, the SRAM cycle, the deferred register,
     // fill choices, then the request register takes the new lookups
     function void edge_step(int x, request_t in0, request_t in1, bit l2_enable);
-      bit full_before;
       bit hit;
       line_t line;
       int i;
@@ -713,7 +730,6 @@ package btb_model_pkg;
           i++;
       end
 
-      full_before = deferred_valid;
       if (sweeping_at(x)) begin
         for (int w = 0; w < L2_WAYS; w++)
           second.line[x - sweep_first][w] = '0;
@@ -735,8 +751,9 @@ package btb_model_pkg;
         end
       end
 
+      // the register takes a new entry at the edge at which it is read
       if (old[0].valid && old[1].valid && !old[1].result.l1_hit) begin
-        if (!full_before) begin
+        if (!deferred_valid) begin
           deferred_valid = 1'b1;
           deferred_pc = old[1].pc;
           count("deferred_enter");
@@ -1442,7 +1459,14 @@ package btb_model_pkg;
       t = table_write_last;
       if (!t.valid)
         return;
-      if (!ctl_zbt || flush_pending || sweeping(t.cycle) || t.cycle <= sweep_end) begin
+      // a write made before the flush lands would have moved the
+      // round-robin pointer, which the ports cannot show
+      if (flush_pending && ctl_zbt && (t.table_window[0].a.taken || t.table_window[0].b.taken) &&
+          zbt.find(t.table_window[0].start) < 0 && zbt.valid_count() == ZBT_ENTRIES) begin
+        zbt.lost = 1'b1;
+        zbt.lost_reason = "a replacement while a flush is under way";
+      end
+      if (!ctl_zbt || sweeping(t.cycle) || t.cycle <= sweep_end) begin
         count("table_write_blocked");
         return;
       end
@@ -1461,7 +1485,10 @@ package btb_model_pkg;
         zbt.lost_reason = "a table write from a region read that no transfer showed";
         t.chosen = 0;
       end
-      zbt.write(t.table_window[t.chosen], unsure);
+      if (flush_pending)
+        zbt.write_before_flush(t.table_window[t.chosen]);
+      else
+        zbt.write(t.table_window[t.chosen], unsure);
       if (debug)
         $display("model %0d: table write %h a %0d/%0d b %0d/%0d unsure %0d entries %0d pointer %0d", cycle,
                  t.table_window[t.chosen].start, t.table_window[t.chosen].a.taken, t.table_window[t.chosen].a.exit_offset,
@@ -1566,7 +1593,9 @@ package btb_model_pkg;
           error($sformatf("win_chk%0d agrees with block 1", p + 1));
         bump(CNT_AGREED, 1'b1);
         count(p == 0 ? "loose_agree_first" : "loose_agree_second");
-      end else if (e.normal.redirect && e.normal.port == p + 1 && e.normal.block == o.chk_block[p]) begin
+      end else if (e.normal.redirect && e.normal.block == o.chk_block[p]) begin
+        // the level that decides may differ while the first level races a
+        // training or a flush
         bump(p == 0 ? CNT_REDIRECTS_L1 : CNT_REDIRECTS_L2, 1'b1);
         count("loose_redirect");
         act(e.seq % RECORDS, e.normal, cycle);

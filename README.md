@@ -54,11 +54,17 @@ checks with their bad inputs.
 
 Open, each with its figure in `signoff/pending`:
 
-* The bank's whole sign-off run fails gate-level simulation: runs
-  `test=redirects` and `test=random` fail from the second random start
-  state on both netlists while the RTL passes (window 2's first-level report
-  missing at cycle 3894). Its latches and unread inputs are now listed with
-  reasons, and `runs/signoff.csv` has no row yet.
+* The bank's whole sign-off run (commit 41b0f1c) failed gate-level
+  simulation, structure and record. Gate-level simulation now passes on both
+  netlists from every start state (sign-off gatesim check,
+  `build/signoff/btb_bank.gatesim`, after the reference model's readings of
+  the deferred register and of a zero-bubble write during a flush). The
+  bench only notes, without failing, the check cases
+  `a_first_redirect_b_second_hit` and `a_second_redirect_b_first_disagrees`,
+  which the random program of run `test=checks` misses from some start
+  states, and it stops the window stream before a flush when the table is
+  nearly full, since a replacement racing a flush moves the round-robin
+  pointer where the ports cannot show it.
 * A whole sign-off run of the top, flat timing across both levels with
   extracted parasitics, the scan shift simulation through every chain and
   the four-state reset simulation have not been run.
