@@ -526,15 +526,25 @@ module btb_check (
   always_ff @(posedge clk) begin
     if (check1_valid) begin
       win_chk1_id <= check1_id;
-      win_chk1_redirect <= check1_redirect;
       win_chk1_block <= check1_block;
     end
     if (check2_valid) begin
       win_chk2_id <= check2_id;
-      win_chk2_redirect <= check2_redirect;
       win_chk2_block <= check2_block;
     end
   end
+
+  // the redirect flags are control outputs, known from reset on
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      win_chk1_redirect <= 1'b0;
+      win_chk2_redirect <= 1'b0;
+    end else begin
+      if (check1_valid)
+        win_chk1_redirect <= check1_redirect;
+      if (check2_valid)
+        win_chk2_redirect <= check2_redirect;
+    end
 
   assign win_chk1_valid = report1_valid & ~fe_redirect_report;
   assign win_chk2_valid = report2_valid & ~fe_redirect_report;

@@ -1,6 +1,7 @@
 module btb_csr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        req_write,
   input  logic [11:2] req_addr,
@@ -45,6 +46,7 @@ module btb_csr (
   logic [LAST:FIRST]          count_enable;
   logic [LAST:FIRST][31:0]    count_next;
   logic [LAST:FIRST][31:0]    count;
+  logic                       count_clk;
   logic [31:0]                read_data;
 
   // request from the AHB side
@@ -113,7 +115,17 @@ module btb_csr (
       count_next[i] = clear[i] ? 32'd0 : count[i] + 32'(increment[i]);
     end
 
-  always_ff @(posedge clk)
+  // Synthesis leaves the counters' enables as multiplexers on the free
+  // clock, so the counters get a gate of their own. Every term of its
+  // enable is a register.
+  btb_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (~rst_n | access | (|increment)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk)
     for (int i = FIRST; i <= LAST; i++)
       if (!rst_n)
         count[i] <= 32'd0;

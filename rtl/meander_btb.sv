@@ -123,6 +123,7 @@ module meander_btb #(
   btb_csr u_csr (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .req                (req),
     .req_write          (req_write),
     .req_addr           (req_addr),
