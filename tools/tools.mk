@@ -26,5 +26,8 @@ picture = LEVEL=$(1) DEF=$(2) IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
 PNR = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 SIM_RTL = $(SIMULATOR) sim --top
 SIM_GATES = $(SIMULATOR) sim -nospecify --top
+# $(call sim_gates_from,MODULE) TOP FILES...: a netlist run whose MODULE starts
+# from random two-state values
+sim_gates_from = $(SIMULATOR) sim -nospecify --two-state=random:1 --two-state-module $(1) --top
 
 include tools/equiv.mk
