@@ -91,5 +91,7 @@ $(STAGES): %: $(foreach level,$(LEVELS),$(level)-%)
 abstract: btb_bank-abstract
 
 include checks/checks.mk
+include checks/flat_timing.mk
+include checks/simulation.mk
 include scripts/ci.mk
 include scripts/ci_gates.mk

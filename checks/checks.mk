@@ -1,6 +1,10 @@
 CHECK_STAGE ?= place
 POWER_BANK ?= 0
 
+# Power is measured on a netlist with its clock tree, since a placed clock
+# net has one driver for hundreds of registers and its slew overprices them.
+POWER_STAGE ?= finish
+
 # tools/tools.mk gives $(PNR) SCRIPT, a session of the router, and
 # $(SIM_RTL) TOP FILES... and $(SIM_GATES) TOP FILES..., runs of the simulator
 need = $(if $($(1)),,$(error the checks need $(1) from tools/tools.mk))
@@ -49,8 +53,8 @@ power_sources_meander_btb = $(bank_sources)
 power_dump_btb_bank = +power_bank=$(POWER_BANK)
 power_scope_btb_bank = power_bench/bench/dut/u_bank$(POWER_BANK)
 power_scope_meander_btb = power_bench/bench/dut
-power_measured_btb_bank = placed netlist of btb_bank as u_bank$(POWER_BANK) with all four copies at gate level and the top as RTL
-power_measured_meander_btb = placed netlist of meander_btb with the four banks as RTL
+power_measured_btb_bank = final netlist of btb_bank as u_bank$(POWER_BANK) with all four copies at gate level and the top as RTL
+power_measured_meander_btb = final netlist of meander_btb with the four banks as RTL
 
 # the kit's models are RVT only, so each flavor gets a renamed copy
 build/checks/models/cells.v: $(wildcard $(kit)/verilog/stdcell/*.v)
@@ -72,14 +76,16 @@ build/checks/workload/%.span: build/checks/workload/workload.log checks/power_sp
 
 .SECONDARY: build/checks/workload/full.span build/checks/workload/idle.span
 
+# A netlist starts from random ones and zeros, as a chip does, since the
+# gates' pessimism towards unknowns stops the top's workload otherwise.
 define power_rules
-build/checks/$(1)/power/place.v: build/$(1)/$(CHECK_STAGE).odb
+build/checks/$(1)/power/netlist.v: build/$(1)/$(POWER_STAGE).odb
 	$$(call need,PNR)mkdir -p $$(dir $$@)
 	LEVEL=$(1) DESIGN=$$< NETLIST=$$@ $$(PNR) checks/write_netlist.tcl > build/checks/$(1)/power/netlist.log 2>&1 \
 		|| { tail -n 20 build/checks/$(1)/power/netlist.log; exit 1; }
 
-build/checks/$(1)/power/%.vcd: build/checks/workload/%.span build/checks/$(1)/power/place.v build/checks/models/cells.v checks/power_bench.sv
-	$$(call need,SIM_GATES)$$(SIM_GATES) power_bench build/checks/$(1)/power/place.v $$(power_sources_$(1)) \
+build/checks/$(1)/power/%.vcd: build/checks/workload/%.span build/checks/$(1)/power/netlist.v build/checks/models/cells.v checks/power_bench.sv
+	$$(call need,SIMULATOR)$$(call sim_gates_from,$(1)) power_bench build/checks/$(1)/power/netlist.v $$(power_sources_$(1)) \
 		build/checks/models/cells.v $$(macro_models) $$(bench_sources) checks/power_bench.sv \
 		$$(workload) $$(file <$$<) +power_vcd=$$@ $$(power_dump_$(1)) > build/checks/$(1)/power/$$*.log 2>&1 \
 		|| { tail -n 20 build/checks/$(1)/power/$$*.log; rm -f $$@; exit 1; }
@@ -89,7 +95,7 @@ power_check_$(1) = SCOPE=$$(power_scope_$(1)) FULL_VCD=build/checks/$(1)/power/f
 	IDLE_VCD=build/checks/$(1)/power/idle.vcd REPORTS=build/checks/$(1)/power MEASURED="$$(power_measured_$(1))"
 
 $(1)-check-power: build/checks/$(1)/power/full.vcd build/checks/$(1)/power/idle.vcd
-	@$$(call check,power_ratio,$(1),build/$(1)/$(CHECK_STAGE).odb,build/checks/$(1)/power/power_ratio.log,$$(power_check_$(1)))
+	@$$(call check,power_ratio,$(1),build/$(1)/$(POWER_STAGE).odb,build/checks/$(1)/power/power_ratio.log,$$(power_check_$(1)))
 
 .PHONY: $(1)-check-power
 endef

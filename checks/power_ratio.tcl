@@ -72,14 +72,27 @@ if {[catch {
     read_sdc [$settings eval {set sdc_files(func)}]
     source [$settings eval {set rc_file}]
     estimate_parasitics -placement
+    set slew_limit [expr {2.0 * [$settings eval {set clock_max_slew}]}]
 } message]} {
     item idle_power_ratio 0 "cannot evaluate: $message"
     finish
 }
 
+# A defined clock gives every pin of its network the clock's own period,
+# whatever the dump shows, so a gated clock that stood still would count as
+# running. The clocks go, and the dump gives the clock pins their activity.
+delete_clock -all
+
+# without its tree a clock net has one driver for hundreds of registers,
+# whose slew prices their clock pins far above any real load
+set clock_slew 0.0
+foreach pin [get_pins -hierarchical * -filter is_register_clock] {
+    set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+}
+
 puts "     measured       $env(MEASURED)"
 puts "     corner         SS, 0.63 V, 100 C, parasitics estimated from the placement"
-puts "     clock          the clock port's own net is driven from outside and carries no power here"
+puts "     clock          activity from the dump; the clock port's own net is driven from outside and carries no power here"
 if {[catch {
     set full [span_mw full $env(FULL_VCD)]
     set idle [span_mw idle $env(IDLE_VCD)]
@@ -91,6 +104,10 @@ if {$full <= 0.0} {
     item idle_power_ratio 0 "cannot evaluate: full load reads $full mW"
     finish
 }
+
+item clock_tree [expr {$clock_slew > 0.0 && $clock_slew <= $slew_limit}] \
+    [format "%.0f ps of slew at most at a register clock pin (limit %.0f ps, twice the tree's target)" \
+    $clock_slew $slew_limit]
 
 set ratio [expr {$idle / $full}]
 item idle_power_ratio [expr {$ratio <= $ratio_limit}] \

@@ -1,5 +1,5 @@
 # CI runs these steps in order and counts each as passed or failed
-CI_STEPS := ci-lock ci-bench-btb_bank ci-bench-meander_btb ci-mutants-btb_bank ci-mutants-meander_btb route ci-early-btb_bank ci-early-meander_btb \
+CI_STEPS := ci-lock ci-bench-btb_bank ci-bench-meander_btb ci-mutants-btb_bank ci-mutants-meander_btb route flow-gate ci-early-btb_bank ci-early-meander_btb \
 	btb_bank-equiv meander_btb-equiv checks-layout checks-bad check-bad-flow-gate
 
 ci:
@@ -23,8 +23,12 @@ ci-early-%: build/%/place.def
 
 # Every level is rebuilt from a clean checkout to its GDS, and the command
 # then judges each level, the bank first, since the top needs its verdict.
+# The own checks read the runs' outputs, so they run whatever the verdicts.
 signoff: finish abstract
-	signoff run signoff/btb_bank.toml -j 8
-	signoff run signoff/meander_btb.toml -j 4
+	@status=0; \
+	signoff run signoff/btb_bank.toml -j 8 || status=1; \
+	signoff run signoff/meander_btb.toml -j 4 || status=1; \
+	$(MAKE) -k flat-timing scan-shift reset-x checks-power || status=1; \
+	exit $$status
 
 .PHONY: ci ci-lock signoff

@@ -1,0 +1,98 @@
+# scan shift and reset simulations of the final netlists
+# The top's netlist holds the banks as instances of btb_bank, so it is
+# simulated together with the bank's netlist.
+BANK_NETLIST ?= build/signoff/btb_bank/layout/final.v
+TOP_NETLIST ?= build/signoff/meander_btb/layout/final.v
+RESET_X_CYCLES ?= 400
+
+simulation := build/checks/simulation
+simulation_models := build/checks/models/cells.v $(wildcard macros/*.sv)
+chains_btb_bank := 16
+chains_meander_btb := 17
+
+# A check prints its result lines. The shifted bits and the simulator's
+# warnings stay in its log.
+# $(call scan_shift,LEVEL,FOLDER,BANK_NETLIST[,TOP_NETLIST])
+scan_shift = $(call need,SIM_GATES)mkdir -p $(2) && \
+	python3 checks/scan_shift_chains.py trace --level $(1) --bank $(3) $(if $(4),--top $(4)) \
+		--output $(2)/chains.txt > $(2)/plusargs.txt && \
+	{ $(SIM_GATES) scan_shift_$(1) $(4) $(3) $(simulation_models) checks/scan_shift.sv \
+		$$(cat $(2)/plusargs.txt) > $(2)/scan_shift.log 2>&1 \
+		|| { grep -Ev '^(IN|OUT) ' $(2)/scan_shift.log | tail -n 20; echo "FAIL the scan shift simulation of $(1) did not run"; exit 1; }; } && \
+	python3 checks/scan_shift_chains.py compare --chains $(2)/chains.txt --log $(2)/scan_shift.log \
+		--expect $(chains_$(1)) > $(2)/scan_shift.report; \
+	status=$$?; cat $(2)/scan_shift.report; exit $$status
+
+# $(call reset_x,LEVEL,FOLDER,SOURCES[,SIMULATOR])
+reset_x = $(call need,SIM_GATES)mkdir -p $(2) && \
+	$(or $(4),$(SIM_GATES)) reset_x_$(1) $(3) $(simulation_models) checks/reset_x.sv \
+		+cycles=$(RESET_X_CYCLES) > $(2)/reset_x.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|     [a-z]|FIGURE|[0-9]+ item)' $(2)/reset_x.log; \
+	grep -q '^RESET X DONE' $(2)/reset_x.log || { tail -n 20 $(2)/reset_x.log; echo "FAIL the reset simulation of $(1) did not run to its end"; exit 1; }; \
+	exit $$status
+
+btb_bank-scan-shift: $(BANK_NETLIST) $(simulation_models)
+	@$(call scan_shift,btb_bank,$(simulation)/btb_bank,$(BANK_NETLIST))
+
+meander_btb-scan-shift: $(TOP_NETLIST) $(BANK_NETLIST) $(simulation_models)
+	@$(call scan_shift,meander_btb,$(simulation)/meander_btb,$(BANK_NETLIST),$(TOP_NETLIST))
+
+scan-shift: btb_bank-scan-shift meander_btb-scan-shift
+
+# the bank alone, and the top with its banks in place
+btb_bank-reset-x: $(BANK_NETLIST) $(simulation_models)
+	@$(call reset_x,btb_bank,$(simulation)/btb_bank,$(BANK_NETLIST))
+
+meander_btb-reset-x: $(TOP_NETLIST) $(BANK_NETLIST) $(simulation_models)
+	@$(call reset_x,meander_btb,$(simulation)/meander_btb,$(TOP_NETLIST) $(BANK_NETLIST))
+
+reset-x: btb_bank-reset-x meander_btb-reset-x
+
+# The same run on the RTL tells a fault of the design from the pessimism of
+# gates towards unknowns.
+meander_btb-reset-x-rtl: $(top_sources) $(simulation_models)
+	@$(call reset_x,meander_btb,$(simulation)/rtl,$(top_sources),$(SIM_RTL))
+
+# bad inputs
+# A check must fail on its bad input, on every item planted there.
+# $(call expect_simulation_failure,NAME,LOG,ITEMS)
+expect_simulation_failure = \
+	for item in $(3); do \
+		grep -Eq "^FAIL $$item" $(2) || { echo "$(1) did not fail $$item"; grep -E '^(PASS|FAIL)' $(2) | tail -n 20; exit 1; }; \
+	done; \
+	echo "$(1) fails on its bad input as it must: $(3)"
+
+bad := $(simulation)/bad
+
+$(bad)/scan/btb_bank.v: $(BANK_NETLIST) tests/cases/scan_shift_bank_bad.awk
+	mkdir -p $(dir $@)
+	awk -f tests/cases/scan_shift_bank_bad.awk $< $< > $@
+
+$(bad)/reset/btb_bank.v: $(BANK_NETLIST) tests/cases/reset_x_bank_bad.sed
+	mkdir -p $(dir $@)
+	sed -f tests/cases/reset_x_bank_bad.sed $< > $@
+
+$(bad)/reset/meander_btb.v: $(TOP_NETLIST) tests/cases/reset_x_top_bad.sed
+	mkdir -p $(dir $@)
+	sed -f tests/cases/reset_x_top_bad.sed $< > $@
+
+check-bad-scan-shift: $(bad)/scan/btb_bank.v $(simulation_models)
+	@if ( $(call scan_shift,btb_bank,$(bad)/scan,$<) ) > $(bad)/scan/check.log 2>&1; \
+	then echo "the scan shift check passed its bad input $<"; exit 1; fi; \
+	$(call expect_simulation_failure,scan shift,$(bad)/scan/check.log,\
+		'chain 3 is missing' 'structure chain 3 ' 'chain 5 .*data mismatches' \
+		'chain 9 .*unknown outputs after flushing' 'structure chain 12 passes scan_lockup_12')
+
+check-bad-reset-x: $(bad)/reset/meander_btb.v $(bad)/reset/btb_bank.v $(simulation_models)
+	@if ( $(call reset_x,meander_btb,$(bad)/reset/meander_btb,$(bad)/reset/meander_btb.v $(bad)/reset/btb_bank.v) ) \
+		> $(bad)/reset/meander_btb.check.log 2>&1; \
+	then echo "the reset check passed its bad input $(bad)/reset/meander_btb.v"; exit 1; fi; \
+	$(call expect_simulation_failure,reset x on the top,$(bad)/reset/meander_btb.check.log,\
+		'win_chk2_valid ' 'ahb_hresp ' 'u_bank0.trn_done ' 'u_bank3.trn_done ')
+	@if ( $(call reset_x,btb_bank,$(bad)/reset/btb_bank,$(bad)/reset/btb_bank.v) ) \
+		> $(bad)/reset/btb_bank.check.log 2>&1; \
+	then echo "the reset check passed its bad input $(bad)/reset/btb_bank.v"; exit 1; fi; \
+	$(call expect_simulation_failure,reset x on the bank,$(bad)/reset/btb_bank.check.log,'trn_done ')
+
+.PHONY: btb_bank-scan-shift meander_btb-scan-shift scan-shift btb_bank-reset-x meander_btb-reset-x reset-x meander_btb-reset-x-rtl \
+	check-bad-scan-shift check-bad-reset-x

@@ -1,0 +1,2 @@
+module meander_btb;
+endmodule
