@@ -541,8 +541,8 @@ after the edge, so the hop into the next bank, whose clock comes through
 another gate and tree, has half a period of hold margin.
 
 The top has 16 chains on ``clk``. Chain *i* runs from ``scan_in[i]``
-through a segment of the top and then through chain *i* of each of the
-four banks to ``scan_out[i]``. Chain 16 runs on ``ahb_clk`` through the AHB
+through a segment of the top and then through one chain of each of the
+four banks, chosen by placement, to ``scan_out[i]``. Chain 16 runs on ``ahb_clk`` through the AHB
 domain alone, so no chain mixes the two clocks. The first stage of a
 synchronizer is never the last element of a chain, because the chain's
 output wire would load a stage that must drive only the next stage.
