@@ -1,6 +1,7 @@
 module btb_check (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             fe_redirect,
   input  logic             fe_redirect_report,
@@ -114,7 +115,7 @@ module btb_check (
 
   // delay line: stage k holds the window transferred k cycles ago
   logic [5:1]       stage_valid;
-  logic [5:1]       stage_bypass;
+  logic [4:1]       stage_bypass;
   logic [5:1]       stage_flushed;
   logic [5:1]       stage_stale;
   logic [5:1][2:0]  stage_id;
@@ -231,8 +232,16 @@ module btb_check (
   assign region_address1 = (second_candidate & second_b_redirect) ? second_b_prediction[19:12]
                                                                    : first_b_prediction[19:12];
 
-  // delay line
-  always_ff @(posedge clk)
+  // Synthesis keeps these enables as multiplexers on the free clock, so
+  // each stage is gated by the valid bit of the stage before it, and the
+  // valid bits and flags by a gate of their own at the end. Every term of
+  // these enables is a register.
+  logic       control_clk;
+  logic [5:1] stage_enable;
+
+  assign stage_enable = {stage_valid[4:1], lookup_go};
+
+  always_ff @(posedge control_clk)
     if (!rst_n)
       stage_valid <= '0;
     else begin
@@ -243,51 +252,107 @@ module btb_check (
       stage_valid[5] <= first_candidate & ~first_decided & ~second_redirect;
     end
 
-  always_ff @(posedge clk) begin
-    if (lookup_go) begin
-      stage_bypass[1] <= ~ctl_predictor;
-      stage_flushed[1] <= flush_active;
-      stage_stale[1] <= lookup_stale | region_written;
-      stage_id[1] <= lookup_id;
-      stage_start[1] <= lookup_start;
-      stage_mid[1] <= lookup_mid;
-      stage_next_low[1] <= lookup_next_low;
-      stage_a_taken[1] <= lookup_a_taken;
-      stage_a_slot[1] <= lookup_a_slot;
-      stage_a_end[1] <= lookup_a_end;
-      stage_a_region[1] <= lookup_a_region;
-      stage_b_taken[1] <= lookup_b_taken;
-      stage_b_slot[1] <= lookup_b_slot;
-      stage_b_end[1] <= lookup_b_end;
-      stage_b_region[1] <= lookup_b_region;
-    end
-    for (int k = 1; k < 5; k++)
-      if (stage_valid[k]) begin
-        stage_bypass[k+1] <= stage_bypass[k];
-        stage_flushed[k+1] <= stage_flushed[k] | flush_active;
-        stage_stale[k+1] <= stage_stale[k] | region_written;
-        stage_id[k+1] <= stage_id[k];
-        stage_start[k+1] <= stage_start[k];
-        stage_mid[k+1] <= stage_mid[k];
-        stage_next_low[k+1] <= stage_next_low[k];
-        stage_a_taken[k+1] <= stage_a_taken[k];
-        stage_a_slot[k+1] <= stage_a_slot[k];
-        stage_a_end[k+1] <= stage_a_end[k];
-        stage_a_region[k+1] <= stage_a_region[k];
-        stage_b_taken[k+1] <= stage_b_taken[k];
-        stage_b_slot[k+1] <= stage_b_slot[k];
-        stage_b_end[k+1] <= stage_b_end[k];
-        stage_b_region[k+1] <= stage_b_region[k];
-      end
-  end
+  // delay line, one gate for each stage
+  for (genvar k = 1; k <= 5; k++) begin : stage
+    logic        gated_clk;
+    logic        flushed;
+    logic        stale;
+    logic [2:0]  id;
+    logic [47:2] start;
+    logic [47:2] mid;
+    logic [13:2] next_low;
+    logic        a_taken;
+    logic        a_slot;
+    logic [2:0]  a_end;
+    logic [7:0]  a_region;
+    logic        b_taken;
+    logic        b_slot;
+    logic [2:0]  b_end;
+    logic [7:0]  b_region;
 
-  always_ff @(posedge clk)
-    if (stage_valid[4]) begin
-      carried_a_hit <= first_a_hit;
-      carried_b_hit <= first_b_hit;
-      carried_b_agree <= first_b_agree;
-      carried_b_prediction <= first_b_prediction;
+    btb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    // the gate gives an edge only where the enable is high
+    if (k == 1) begin : load
+      always_ff @(posedge gated_clk) begin
+        flushed <= flush_active;
+        stale <= lookup_stale | region_written;
+        id <= lookup_id;
+        start <= lookup_start;
+        mid <= lookup_mid;
+        next_low <= lookup_next_low;
+        a_taken <= lookup_a_taken;
+        a_slot <= lookup_a_slot;
+        a_end <= lookup_a_end;
+        a_region <= lookup_a_region;
+        b_taken <= lookup_b_taken;
+        b_slot <= lookup_b_slot;
+        b_end <= lookup_b_end;
+        b_region <= lookup_b_region;
+      end
+    end else begin : shift
+      always_ff @(posedge gated_clk) begin
+        flushed <= stage_flushed[k-1] | flush_active;
+        stale <= stage_stale[k-1] | region_written;
+        id <= stage_id[k-1];
+        start <= stage_start[k-1];
+        mid <= stage_mid[k-1];
+        next_low <= stage_next_low[k-1];
+        a_taken <= stage_a_taken[k-1];
+        a_slot <= stage_a_slot[k-1];
+        a_end <= stage_a_end[k-1];
+        a_region <= stage_a_region[k-1];
+        b_taken <= stage_b_taken[k-1];
+        b_slot <= stage_b_slot[k-1];
+        b_end <= stage_b_end[k-1];
+        b_region <= stage_b_region[k-1];
+      end
     end
+
+    // the bypass bit is read up to stage 4
+    if (k == 1) begin : bypass_load
+      logic bypass;
+
+      always_ff @(posedge gated_clk)
+        bypass <= ~ctl_predictor;
+
+      assign stage_bypass[k] = bypass;
+    end else if (k < 5) begin : bypass_shift
+      logic bypass;
+
+      always_ff @(posedge gated_clk)
+        bypass <= stage_bypass[k-1];
+
+      assign stage_bypass[k] = bypass;
+    end else begin : carried
+      always_ff @(posedge gated_clk) begin
+        carried_a_hit <= first_a_hit;
+        carried_b_hit <= first_b_hit;
+        carried_b_agree <= first_b_agree;
+        carried_b_prediction <= first_b_prediction;
+      end
+    end
+
+    assign stage_flushed[k] = flushed;
+    assign stage_stale[k] = stale;
+    assign stage_id[k] = id;
+    assign stage_start[k] = start;
+    assign stage_mid[k] = mid;
+    assign stage_next_low[k] = next_low;
+    assign stage_a_taken[k] = a_taken;
+    assign stage_a_slot[k] = a_slot;
+    assign stage_a_end[k] = a_end;
+    assign stage_a_region[k] = a_region;
+    assign stage_b_taken[k] = b_taken;
+    assign stage_b_slot[k] = b_slot;
+    assign stage_b_end[k] = b_end;
+    assign stage_b_region[k] = b_region;
+  end
 
   // check registers
   logic       check1_valid;
@@ -299,7 +364,7 @@ module btb_check (
   logic       check2_redirect;
   logic       check2_block;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n) begin
       check1_valid <= 1'b0;
       check2_valid <= 1'b0;
@@ -349,7 +414,7 @@ module btb_check (
   logic        redirect_block_q;
   logic [24:0] redirect_prediction_q;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n)
       redirect_valid <= 1'b0;
     else
@@ -471,13 +536,24 @@ module btb_check (
     for (int i = 0; i < ENTRIES; i++)
       lowest_free[i] = free[i] & ((free & ((12'd1 << i) - 12'd1)) == 12'd0);
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n)
       staged <= 1'b0;
     else
       staged <= stage_write;
 
-  always_ff @(posedge clk)
+  // stage_write is too deep for a gate, so the write is gated by the
+  // redirect that it follows and keeps its multiplexer
+  logic write_clk;
+
+  btb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (redirect_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk)
     if (stage_write) begin
       staged_match <= match;
       staged_choice <= (|match) ? match : (|free) ? lowest_free : victim;
@@ -514,7 +590,7 @@ module btb_check (
   logic report1_valid;
   logic report2_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n) begin
       report1_valid <= 1'b0;
       report2_valid <= 1'b0;
@@ -535,7 +611,7 @@ module btb_check (
   end
 
   // the redirect flags are control outputs, known from reset on
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n) begin
       win_chk1_redirect <= 1'b0;
       win_chk2_redirect <= 1'b0;
@@ -556,7 +632,7 @@ module btb_check (
   assign agreed1 = win_chk1_valid & ~win_chk1_redirect;
   assign agreed2 = win_chk2_valid & ~win_chk2_redirect;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n) begin
       ev_agreed <= 2'd0;
       ev_redirect_l1 <= 1'b0;
@@ -566,5 +642,19 @@ module btb_check (
       ev_redirect_l1 <= win_chk1_valid & win_chk1_redirect;
       ev_redirect_l2 <= win_chk2_valid & win_chk2_redirect;
     end
+
+  // valid bits and flags
+  logic control_enable;
+
+  assign control_enable = ~rst_n | lookup_go | (|stage_valid) | redirect_valid | staged
+                        | check1_valid | check2_valid | report1_valid | report2_valid
+                        | (|ev_agreed) | ev_redirect_l1 | ev_redirect_l2;
+
+  btb_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
 endmodule

@@ -2,6 +2,7 @@ module btb_issue (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             reset_pin_n,
+  input  logic             scan_en,
 
   input  logic             fe_ready,
   input  logic             fe_redirect_valid,
@@ -127,6 +128,7 @@ module btb_issue (
   assign fe_ready_gate = fe_ready_clock;
 
   logic table_enable;
+  logic control_clk;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -156,7 +158,7 @@ module btb_issue (
                      & ((entry_a_taken[i] & (entry_a_region[i] == region_pointer))
                       | (entry_b_taken[i] & (entry_b_region[i] == region_pointer)));
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     for (int i = 0; i < ENTRIES; i++)
       if (!rst_n || flush_start)
         entry_valid[i] <= 1'b0;
@@ -301,8 +303,31 @@ module btb_issue (
   assign load_lookup = fe_redirect_lookup | redirect_valid | lookup_go;
   assign load_output = fe_redirect_output | redirect_valid | win_valid;
 
+  // Synthesis keeps these enables as multiplexers on the free clock, so
+  // the crossbar copy and the valid bits and counters get gates of their
+  // own. Every term of both enables is a register.
+  logic lookup_clk;
+  logic control_enable;
+
+  btb_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (load_lookup),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  assign control_enable = ~rst_n | load_loop | load_lookup | load_output | ev_window | region_written
+                        | flush_start | (|table_write) | (|table_clear);
+
+  btb_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // loop copy
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n)
       loop_valid <= 1'b0;
     else if (load_loop)
@@ -317,36 +342,36 @@ module btb_issue (
 
   assign lookup_go = lookup_valid & fe_ready_lookup & ~fe_redirect_lookup;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n)
       lookup_valid <= 1'b0;
     else if (load_lookup)
       lookup_valid <= 1'b1;
 
-  always_ff @(posedge clk)
-    if (load_lookup) begin
-      lookup_start <= next_start;
-      lookup_mid <= next_mid;
-      lookup_next_low <= next_next[13:2];
-      lookup_a_taken <= next_a_taken;
-      lookup_a_slot <= next_a_slot;
-      lookup_a_end <= next_a_end;
-      lookup_a_region <= next_a_region;
-      lookup_b_taken <= next_b_taken;
-      lookup_b_slot <= next_b_slot;
-      lookup_b_end <= next_b_end;
-      lookup_b_region <= next_b_region;
-    end
+  // the gate gives an edge only where load_lookup is high
+  always_ff @(posedge lookup_clk) begin
+    lookup_start <= next_start;
+    lookup_mid <= next_mid;
+    lookup_next_low <= next_next[13:2];
+    lookup_a_taken <= next_a_taken;
+    lookup_a_slot <= next_a_slot;
+    lookup_a_end <= next_a_end;
+    lookup_a_region <= next_a_region;
+    lookup_b_taken <= next_b_taken;
+    lookup_b_slot <= next_b_slot;
+    lookup_b_end <= next_b_end;
+    lookup_b_region <= next_b_region;
+  end
 
   // A window that waits keeps collecting region writes, since its
   // zero-bubble write must be dropped after any of them.
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (load_lookup)
       lookup_stale <= region_written;
     else
       lookup_stale <= lookup_stale | region_written;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n)
       lookup_number <= 3'd0;
     else if (lookup_go)
@@ -357,7 +382,7 @@ module btb_issue (
   // window output copy
   assign win_valid = output_valid & fe_ready_output & ~fe_redirect_output;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n)
       output_valid <= 1'b0;
     else if (load_output)
@@ -373,7 +398,7 @@ module btb_issue (
       output_zbt_hit <= next_zbt_hit;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n)
       output_id <= 3'd0;
     else if (win_valid)
@@ -388,7 +413,7 @@ module btb_issue (
   assign win_id = output_id;
 
   // counter events
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n) begin
       ev_window <= 1'b0;
       ev_zbt_hit <= 1'b0;

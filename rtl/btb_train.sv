@@ -1,6 +1,7 @@
 module btb_train (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         trn_valid,
   input  logic [111:0] trn_data,
@@ -35,6 +36,8 @@ module btb_train (
   output logic         ev_hint_l1,
   output logic         ev_hint_l2
 );
+
+  logic         control_clk;
 
   // pin registers
   logic         ready;
@@ -81,7 +84,7 @@ module btb_train (
   // a flush discards the request in the pin register before it is counted
   assign request_keep = request_valid & ~request_drop & ~flush_active;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n) begin
       ev_train_dropped <= 1'b0;
       ev_hint_mispredict <= 1'b0;
@@ -123,7 +126,7 @@ module btb_train (
   assign push0 = request_keep & (~queue_valid[0] | (send & ~queue_valid[1]));
   assign push1 = request_keep & ~push0;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n || flush_active)
       queue_valid <= 2'b00;
     else begin
@@ -131,7 +134,7 @@ module btb_train (
       queue_valid[1] <= (queue_valid[1] & ~send) | push1;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n || flush_active)
       queue_region_ready <= 2'b00;
     else begin
@@ -145,7 +148,19 @@ module btb_train (
         queue_region_ready[1] <= 1'b0;
     end
 
-  always_ff @(posedge clk) begin
+  // Synthesis keeps the push and shift enables as multiplexers on the free
+  // clock, so the entries get a gate whose enable holds only registers. A
+  // push needs a request in the pin register and a shift a second entry.
+  logic queue_clk;
+
+  btb_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (request_valid | queue_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (shift) begin
       queue_remove[0] <= queue_remove[1];
       queue_pc[0] <= queue_pc[1];
@@ -194,19 +209,29 @@ module btb_train (
 
   assign send_bank = {4{send}} & (4'd1 << head_bank);
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n || flush_active)
       in_flight <= 4'd0;
     else
       in_flight <= (in_flight & ~done) | send_bank;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n)
       bank_valid <= 4'd0;
     else
       bank_valid <= send_bank;
 
-  always_ff @(posedge clk)
+  // a send needs a head entry, so the head's valid bit gates the request
+  logic send_clk;
+
+  btb_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (queue_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk)
     if (send) begin
       bank_op <= {1'b0, queue_remove[0]};
       bank_pc <= queue_pc[0];
@@ -215,11 +240,25 @@ module btb_train (
       bank_target_lo <= queue_target[0][13:2];
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n)
       ev_trained <= 1'b0;
     else
       ev_trained <= send;
+
+  // valid bits and events
+  logic control_enable;
+
+  assign control_enable = ~rst_n | flush_active | request_valid | (|queue_valid) | region_done
+                        | (|in_flight) | (|bank_valid) | ev_trained | ev_train_dropped
+                        | ev_hint_mispredict | ev_hint_zbt | ev_hint_l1 | ev_hint_l2;
+
+  btb_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
   assign train_busy = in_flight;
 

@@ -100,13 +100,27 @@ module btb_xbar (
   logic [4:1][1:0]  east_select;
   logic [4:1][1:0]  center_select;
 
-  always_ff @(posedge clk)
+  // Synthesis leaves the select and flush registers on the free clock, so
+  // they share a gate. Every term of its enable is a register.
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = ~rst_n | sent | (|sent_delay) | flush_start | flush_active | flush_busy;
+
+  btb_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk)
     if (!rst_n)
       sent_delay <= '0;
     else
       sent_delay <= {sent_delay[3:1], sent};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (sent) begin
       west_select[1] <= {lookup_mid[6], lookup_start[6]};
       east_select[1] <= {lookup_mid[6], lookup_start[6]};
@@ -187,7 +201,7 @@ module btb_xbar (
   // bank control registers
   logic [3:0] sweep;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n) begin
       ctl_flush <= 4'd0;
       flush_active <= 1'b0;
@@ -218,7 +232,7 @@ module btb_xbar (
     else if (flush_wait != 3'd0)
       flush_wait <= flush_wait - 3'd1;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     if (!rst_n)
       flush_busy <= 1'b0;
     else if (flush_start)
@@ -242,7 +256,18 @@ module btb_xbar (
       activity[b] = ready_gate | bank_reset_busy[b] | sweep[b] | flush_start | flush_active
                   | flush_busy | train_active[b];
 
-  always_ff @(posedge clk)
+  // The counts change only under activity or while a gate is still
+  // open, since a count is not zero without its gate enable.
+  logic hold_clk;
+
+  btb_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      ((|activity) | (|gate_enable)),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk)
     for (int b = 0; b < 4; b++) begin
       if (activity[b])
         hold_count[b] <= HOLD;

@@ -204,6 +204,7 @@ module meander_btb #(
     .clk                (clk),
     .rst_n              (reset_n),
     .reset_pin_n        (rst_n),
+    .scan_en            (scan_en),
     .fe_ready           (fe_ready),
     .fe_redirect_valid  (fe_redirect_valid),
     .fe_redirect_pc     (fe_redirect_pc),
@@ -364,6 +365,7 @@ module meander_btb #(
   btb_check u_check (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .fe_redirect        (fe_redirect_check),
     .fe_redirect_report (fe_redirect_report),
     .ctl_predictor      (ctl_predictor),
@@ -479,6 +481,7 @@ module meander_btb #(
   btb_train u_train (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .trn_valid          (trn_valid),
     .trn_data           (trn_data),
     .trn_ready          (trn_ready),
