@@ -18,7 +18,7 @@ mkdir -p "$inputs"
 # older run.
 # the newest database; ls is not piped into head, since under pipefail the
 # closed pipe would end the script
-newest=($(ls -t build/$level/{place,cts,grt,route,finish}.odb 2>/dev/null || true))
+newest=($(ls -t build/$level/{place,cts,grt,route,eco,finish}.odb 2>/dev/null || true))
 database=${EQUIV_DATABASE:-${newest[0]:-}}
 if [ -z "$database" ] || [ ! -f "$database" ]
 then
