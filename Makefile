@@ -2,11 +2,11 @@ include tools/tools.mk
 
 THREADS ?= 8
 LEVELS := btb_bank meander_btb
-STAGES := floorplan pdn place cts grt route finish
+STAGES := floorplan pdn place cts grt route eco finish
 CORNERS := SS TT FF
 
 # the abstract of a partition is written from this stage of its layout
-ABSTRACT_FROM := route
+ABSTRACT_FROM := eco
 
 .DELETE_ON_ERROR:
 .PHONY: all synth $(STAGES) abstract signoff ci FORCE
@@ -71,7 +71,8 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,build/$(level
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,build/$(level)/place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),grt,build/$(level)/cts.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,build/$(level)/grt.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,build/$(level)/route.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco,build/$(level)/route.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,build/$(level)/eco.odb)))
 $(foreach corner,$(CORNERS),$(eval $(call abstract_rules,btb_bank,$(corner))))
 
 # the LEF comes out of the slow corner's session

@@ -1,9 +1,10 @@
 FLOW_GATE_LEVELS := btb_bank meander_btb
+FLOW_GATE_STAGE ?= eco
 
 # slack, router DRC, overflow, placement, supplies and wiring of each level's
 # last stage, against the rows of signoff/pending
 flow-gate:
-	python3 scripts/flow_gate.py $(FLOW_GATE_LEVELS)
+	python3 scripts/flow_gate.py --stage $(FLOW_GATE_STAGE) $(FLOW_GATE_LEVELS)
 
 # The gate must fail on its bad input: every planted item measured and failed,
 # the listed hold pending, and a level without reports failed.

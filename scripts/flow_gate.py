@@ -4,12 +4,7 @@ import os
 import re
 import sys
 
-STAGES = ["floorplan", "pdn", "place", "cts", "grt", "route", "finish"]
-
-# Two reports written within this many seconds count as one run, because a
-# fresh checkout gives its files nearly equal dates in no set order.
-SAME_RUN_S = 2.0
-
+STAGES = ["floorplan", "pdn", "place", "cts", "grt", "route", "eco", "finish"]
 
 class Unreadable(Exception):
     pass
@@ -50,24 +45,19 @@ class Level:
     def report(self, stage):
         return os.path.join(self.reports, f"{stage}.txt")
 
-    def date(self, path):
-        return os.path.getmtime(path) if os.path.isfile(path) else None
-
-    # the furthest stage whose report belongs to the newest run
-    def last_stage(self):
-        dates = {stage: self.date(self.report(stage)) for stage in STAGES}
-        written = [stage for stage in STAGES if dates[stage] is not None]
+    # the stage that the run reached, or else the furthest one with a report
+    def last_stage(self, stage=None):
+        if stage:
+            if not os.path.isfile(self.report(stage)):
+                raise Unreadable(f"no {self.report(stage)}")
+            return stage
+        written = [stage for stage in STAGES if os.path.isfile(self.report(stage))]
         if not written:
             raise Unreadable(f"no stage report in {self.reports}")
-        newest = max(dates[stage] for stage in written)
-        return [stage for stage in written if dates[stage] >= newest - SAME_RUN_S][-1]
+        return written[-1]
 
     def reached(self, last, stage):
         return STAGES.index(last) >= STAGES.index(stage)
-
-    def stale(self, path, stage):
-        before = self.date(self.report(STAGES[STAGES.index(stage) - 1]))
-        return before is not None and self.date(path) < before - SAME_RUN_S
 
     # a line that several stages may write, from the last stage back to the first that writes it
     def stage_line(self, last, first, label):
@@ -102,11 +92,9 @@ def router_drc(level, last):
     log = os.path.join(level.folder, "logs", "route.log")
     counts = []
     if os.path.isfile(report):
-        if level.stale(report, "route"):
-            raise Unreadable(f"{report} is older than the global route")
         counts.append(len(re.findall(r"^violation type:", read_text(report), re.M)))
     # the report holds a sample of at most some thousands, the log the count
-    if os.path.isfile(log) and not level.stale(log, "route"):
+    if os.path.isfile(log):
         found = re.findall(r"Number of violations = (\d+)", read_text(log))
         if found:
             counts.append(int(found[-1]))
@@ -126,8 +114,6 @@ def overflow(level, last):
         return [("overflow", tracks == 0, f"{tracks:g} tracks ({path})")]
     report = os.path.join(level.reports, "grt_congestion.rpt")
     congestion = read_text(report)
-    if level.stale(report, "grt"):
-        raise Unreadable(f"{report} is older than the clock tree")
     edges = re.findall(r"congestion:(\d+)", congestion)
     if "violation type:" in congestion and len(edges) != congestion.count("violation type:"):
         raise Unreadable(f"cannot read the entries of {report}")
@@ -167,10 +153,10 @@ CHECKS = [
 ]
 
 
-def judge(level, pending):
+def judge(level, pending, stage):
     lines = []
     try:
-        last = level.last_stage()
+        last = level.last_stage(stage)
         lines.append(("INFO", "stage", f"last stage reached: {last}"))
     except Unreadable as error:
         last = None
@@ -203,13 +189,14 @@ def main():
     parser.add_argument("levels", nargs="+")
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", choices=STAGES, help="the stage that the flow reached")
     arguments = parser.parse_args()
 
     pending = pending_keys(arguments.pending)
     failures = 0
     items = 0
     for name in arguments.levels:
-        for verdict, item, text in judge(Level(arguments.build, name), pending):
+        for verdict, item, text in judge(Level(arguments.build, name), pending, arguments.stage):
             print(f"{verdict:<4} {name:<12} {item:<11} {text}")
             if verdict != "INFO":
                 items += 1

@@ -18,7 +18,7 @@ puts $output [join [lsearch -all -inline -not -glob $text "set_driving_cell *"] 
 close $output
 
 source $rc_file
-if {$source in {route finish}} {
+if {$source in {route eco finish}} {
     extract_parasitics -for_timing -ext_model_file $extraction_rules
 } else {
     estimate_parasitics -placement

@@ -1,16 +1,57 @@
 source flow/levels/$::env(LEVEL).tcl
 source flow/stages/open.tcl
 
-# the edits of one change, on the routed database
 open_stage route
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 follow_tree
+lassign [split $signal_layers -] bottom_layer top_layer
+set fast_corner [lindex $flow_corners end]
 
-global_route -start_incremental
-source $::env(ECO)
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt
+# hold buffers on late paths
+# Hold repair before routing can leave buffers on a path that the routed
+# wires then make late. On each path that misses setup, the hold buffer
+# nearest the register comes out when the path's hold slack at the fast
+# corner exceeds that buffer's delay there by the hold margin.
+set removed {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000] {
+    set endpoint [get_property $path endpoint]
+    set hold_path [find_timing_paths -path_delay min -to $endpoint -corner $fast_corner]
+    if {$hold_path eq ""} {
+        continue
+    }
+    set arrival {}
+    foreach point [get_property $hold_path points] {
+        dict set arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    set buffer ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst [get_cells -of_objects $pin]
+        if {[string match hold* [get_full_name $inst]] && [get_property $pin direction] eq "output"} {
+            set buffer [get_full_name $inst]
+        }
+    }
+    if {$buffer eq "" || $buffer in $removed} {
+        continue
+    }
+    set delay [expr {[dict get $arrival $buffer/Y] - [dict get $arrival $buffer/A]}]
+    if {[get_property $hold_path slack] - $delay >= $hold_margin} {
+        lappend removed $buffer
+    }
+}
+puts "eco: [llength $removed] hold buffers taken off late paths"
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# with no instance named, remove_buffers would take every buffer out
+if {[llength $removed]} {
+    set before [net_shapes]
+    global_route -start_incremental
+    remove_buffers {*}$removed
+    detailed_placement
+    check_placement
+    puts "eco: [unroute_changed $before] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+}
+
 save_stage eco

@@ -1,7 +1,7 @@
 source flow/levels/$::env(LEVEL).tcl
 source flow/stages/open.tcl
 
-open_stage route
+open_stage eco
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 follow_tree
 

@@ -70,11 +70,105 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $report
     report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $build/reports/$stage.paths.txt
     report_checks -path_delay min -digits 1 >> $build/reports/$stage.paths.txt
+    report_layout $stage $report
+}
+
+# supply pins on no net, illegal cells and unrouted nets
+proc report_layout {stage report} {
+    global build
+    set block [ord::get_db_block]
+    set file [open $report a]
+
+    foreach net {VDD VSS} {
+        set unconnected($net) 0
+    }
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+            if {$net eq "NULL" || [$net getName] ne $expected} {
+                incr unconnected($expected)
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        puts $file "supply $net unconnected $unconnected($net)"
+    }
+
+    if {$stage ni {floorplan pdn}} {
+        set faults 0
+        set list $build/reports/${stage}_placement.rpt
+        if {[catch {check_placement -verbose -report_file $list}]} {
+            set faults [llength [lsearch -all [split [read [open $list]] \n] "*violation*"]]
+            if {$faults == 0} {
+                set faults 1
+            }
+        }
+        puts $file "placement faults $faults"
+    }
+
+    # a signal net with two or more pins and no wire is unrouted
+    if {$stage in {route finish eco}} {
+        set unrouted 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+                continue
+            }
+            set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+            if {$pins >= 2 && [$net getWire] eq "NULL"} {
+                incr unrouted
+            }
+        }
+        puts $file "wiring faults $unrouted"
+    }
+    close $file
 }
 
 proc save_stage {stage} {
     global build
+    # cells that the tree and repair add get their supply pins here
+    if {$stage ne "floorplan"} {
+        global_connect
+    }
     write_db $build/$stage.odb
     write_def $build/$stage.def
     report_stage $stage
+}
+
+# the pins of every signal net, to find the nets that an edit touched
+proc net_shapes {} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+# nets whose pins changed, moved or were resized lose their wires
+proc unroute_changed {before} {
+    set changed 0
+    set block [ord::get_db_block]
+    dict for {name pins} [net_shapes] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+    return $changed
 }

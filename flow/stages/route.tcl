@@ -18,22 +18,6 @@ extract_parasitics -for_timing -ext_model_file $extraction_rules
 # and hold misses repaired here. The nets whose pins changed, moved or were
 # resized lose their wires and are routed again, so every other wire stays
 # as the router left it.
-proc net_shapes {} {
-    set shapes {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set shapes [$net getName] [lsort $pins]
-    }
-    return $shapes
-}
-
 if {[info exists route_repair] && $route_repair} {
     report_stage route_unrepaired
     set before [net_shapes]
@@ -44,19 +28,7 @@ if {[info exists route_repair] && $route_repair} {
     detailed_placement
     check_placement
 
-    set changed 0
-    set block [ord::get_db_block]
-    dict for {name pins} [net_shapes] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-            continue
-        }
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr changed
-    }
-    puts "repair: $changed nets routed again"
+    puts "repair: [unroute_changed $before] nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 

@@ -7,7 +7,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # Rails on M1 and M2 join M5 and M6 straps in the band. M7 straps run over
 # the whole die and land on the banks' M6 straps. M8 and M9 carry power only
-# and are fed at the bumps, so the grid has no pins of its own. M6 straps are
+# and are fed at the bumps, so the grid has no pins of its own. Their straps
+# are as wide as M8 allows (2 um), since the current of a bank spreads from
+# bumps 50 um apart through metal of 0.4 ohm a square, and 1.6 um straps
+# dropped 3.9% at the banks' centres. M6 straps are
 # kept sparse, because M6 carries most of the wires along the band. They are
 # laid out from the middle of the band, which leaves 3.5 um between each edge
 # of the band and its nearest M6 strap. A strap along an edge would take the
@@ -25,8 +28,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 6.4 -offset 1.6
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 6.4 -offset 1.6
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the
 # rule deck's cut spacing, so their cut pitches are given.
