@@ -17,7 +17,7 @@ module meander_btb_tb;
 
   // ports
 
-  logic         clk;
+  bit           clk;
   logic         rst_n;
   logic         fe_ready;
   logic         fe_redirect_valid;
@@ -41,7 +41,7 @@ module meander_btb_tb;
   logic         trn_valid;
   logic [111:0] trn_data;
   logic         trn_ready;
-  logic         ahb_clk;
+  bit           ahb_clk;
   logic         ahb_rst_n;
   logic         ahb_hsel;
   logic [11:0]  ahb_haddr;
@@ -612,14 +612,9 @@ module meander_btb_tb;
       tick();
   endtask
 
-  // a case that a random program reaches only mostly is noted, not failed
-  task automatic require(string name, int minimum = 1, bit fatal = 1'b1);
-    if (model.covered(name) >= minimum)
-      return;
-    if (fatal)
+  task automatic require(string name, int minimum = 1);
+    if (model.covered(name) < minimum)
       fail($sformatf("case not reached: %s (%0d times, %0d wanted)", name, model.covered(name), minimum));
-    else
-      $display("note: case not reached: %s", name);
   endtask
 
   // programs
@@ -825,6 +820,27 @@ module meander_btb_tb;
     return pc;
   endfunction
 
+  // a region that no other program region shares a pointer with
+  function automatic bit [33:0] own_region();
+    bit [33:0] d;
+    bit        clash;
+    do begin
+      d = {10'h2c9, 8'(pick(0, 255)), 16'(pick(0, 65535))};
+      clash = 1'b0;
+      foreach (code.regions[i])
+        if (region_pointer_of({code.regions[i], 12'd0}) == region_pointer_of({d, 12'd0}))
+          clash = 1'b1;
+    end while (clash);
+    return d;
+  endfunction
+
+  function automatic pc_t own_block(bit [33:0] region, int block);
+    pc_t pc;
+    pc = place(region, block, 0);
+    code.use_block(pc);
+    return pc;
+  endfunction
+
   // cases of the checks built from a few blocks each
   task automatic directed_checks();
     pc_t p;
@@ -836,32 +852,41 @@ module meander_btb_tb;
     pc_t v;
     pc_t u;
     pc_t l;
+    bit [33:0] d;
+
+    // The first two cases sit in a region of their own, with every block
+    // below the targets that streams restart from, so that no sequential
+    // window of another step looks their lines up again.
+    d = own_region();
 
     // block A redirects at the second level while block B hits the first
-    // level and disagrees too
-    p = fresh_block(0);
-    q = fresh_block(1);
-    r = fresh_block(2);
+    // level and disagrees too; p is trained last, so its first-level line
+    // is invalid at the final visit
+    p = own_block(d, 8);
+    q = own_block(d, 137);
+    r = own_block(d, 266);
     train_one(with_offset(p, 3), with_offset(q, 1), 2'd0);
     train_one(with_offset(q, 5), with_offset(r, 0), 2'd0);
     visit(with_offset(p, 0), 40);
     visit(with_offset(p, 0), 40);
-    train_one(with_offset(p, 3), with_offset(q, 2), 2'd0);
     train_one(with_offset(q, 5), with_offset(r, 1), 2'd0);
     visit(with_offset(q, 4), 30);
+    train_one(with_offset(p, 3), with_offset(q, 2), 2'd0);
     visit(with_offset(p, 0), 40);
+    require("a_second_redirect_b_first_disagrees");
 
     // block A redirects at the first level while block B misses the first
     // level and hits the second: the next block's line is invalidated by a
     // training after both were filled
-    p = fresh_block(0);
+    p = own_block(d, 20);
     code.use_block(next_block(p));
-    r = fresh_block(3);
+    r = own_block(d, 303);
     train_one(with_offset(p, 3), with_offset(r, 0), 2'd0);
     train_one(with_offset(next_block(p), 5), with_offset(r, 0), 2'd0);
     visit(with_offset(p, 2), 30);
     train_one(with_offset(next_block(p), 1), with_offset(r, 0), 2'd0);
     visit(with_offset(p, 0), 30);
+    require("a_first_redirect_b_second_hit");
 
     // a same-bank window whose block B misses the first level: the deferred
     // read fills it, so a later pass hits, in every bank
@@ -874,6 +899,45 @@ module meander_btb_tb;
       train_one(with_offset(g, 6), with_offset(f, 0), 2'd0);
       visit(with_offset(f, 0), 40);
       visit(with_offset(f, 0), 30);
+    end
+
+    // one same-bank window alone, whose block B misses the first level,
+    // while a training in the same bank takes SRAM cycles at each offset
+    // around the deferred read: the deferred entry waits for a free cycle
+    // and still fills, so a later sequential window redirects block A at
+    // the first level
+    for (int k = 0; k < 12; k++) begin
+      pc_t     f;
+      pc_t     g;
+      branch_t o;
+      f = fresh_block(k % 4);
+      g = fresh_block(k % 4);
+      do
+        o = spare_branch(k % 4);
+      while (l1_set_of(o.pc) == l1_set_of(g) || l1_set_of(o.pc) == l1_set_of(f));
+      quiesce();
+      send_training(training_request(with_offset(f, 3), with_offset(g, 0), 3'd1, 2'd0, 4'd0));
+      send_training(training_request(with_offset(g, 6), with_offset(f, 0), 3'd1, 2'd0, 4'd0));
+      settle();
+      stim_fe_ready = 1'b1;
+      redirect_to(with_offset(f, 0));
+      tick(1);
+      stim_fe_ready = 1'b0;
+      tick(20);
+      fork
+        begin
+          tick(6);
+          stim_fe_ready = 1'b1;
+          tick(1);
+          stim_fe_ready = 1'b0;
+        end
+        begin
+          tick(k);
+          send_training(training_request(o.pc, o.target, o.kind, 2'd0, 4'd0));
+        end
+      join
+      settle();
+      visit(with_offset(g, 0), 20);
     end
 
     // a window two cycles after a same-bank window whose block B missed the
@@ -955,8 +1019,8 @@ module meander_btb_tb;
     require("both_agree_one_cycle");
     require("second_redirect_squashes_first");
     require("second_agrees_first_redirects");
-    require("a_first_redirect_b_second_hit", 1, 1'b0);
-    require("a_second_redirect_b_first_disagrees", 1, 1'b0);
+    require("a_first_redirect_b_second_hit");
+    require("a_second_redirect_b_first_disagrees");
     require("a_unchecked_b_decided");
     require("same_bank_window");
     require("deferred_enter");
@@ -1539,11 +1603,17 @@ module meander_btb_tb;
       b.target = code.branches[pick(0, code.branches.size() - 1)].target;
       b.kind = 3'd1;
       list.push_back(b);
+      // a second branch in slot 1, below the first, whose target sets
+      // target_lo bit 2
+      b.pc[2:0] = 3'd0;
+      b.target[11:0] = 12'(pick(0, 4095)) | 12'h004;
+      b.kind = pick(0, 4);
+      list.push_back(b);
     end
     train_branches(list);
-    for (int pass = 0; pass < 2; pass++)
-      foreach (list[i])
-        visit(with_offset(list[i].pc, 0), 24);
+    for (int pass = 0; pass < 3; pass++)
+      for (int i = 0; i < list.size(); i += 2)
+        visit(with_offset(list[i].pc, pass / 2), 24);
   endtask
 
   // lines in the first and last second-level sets of every bank, trained
@@ -1799,6 +1869,7 @@ module meander_btb_tb;
     for (int s = 0; s < L1_SETS; s++) begin
       branch_t moved [$];
       branch_t closing [$];
+      branch_t vacated [$];
       list.delete();
       for (int b = 0; b < 4; b++) begin
         pool.shuffle();
@@ -1807,12 +1878,19 @@ module meander_btb_tb;
           ring[k][11:10] = pick(0, 3);
           ring[k][9:5] = s[4:0];
           ring[k][4:3] = b[1:0];
-          link[k] = fresh_block((b + 1) % 4);
+          do begin
+            link[k] = code.free_block((b + 1) % 4);
+            link[k][9:5] = s[4:0];
+          end while (code.block_used(link[k]));
+          code.use_block(link[k]);
         end
         // a ring line holds a branch below its entry offset in slot 0 and
         // its jump to a link block of the next bank in slot 1, so every
         // window looks its ring line up on lookup 0; the ring first closes
-        // after four lines, which fit the set
+        // after four lines, which fit the set. A link block lies in the same
+        // set of the next bank, and its line keeps the jump in slot 1 once
+        // the branch in slot 0 is removed, so lookup 1 reads lines with an
+        // invalid slot 0.
         for (int k = 0; k < 5; k++) begin
           branch_t x;
           x.pc = with_offset(ring[k], 0);
@@ -1824,6 +1902,11 @@ module meander_btb_tb;
           x.kind = pick(0, 4);
           list.push_back(x);
           moved.push_back(x);
+          x.pc = with_offset(link[k], pick(1, 6));
+          x.target = ring[pick(0, 4)];
+          x.kind = pick(0, 4);
+          list.push_back(x);
+          vacated.push_back(x);
           x.pc = with_offset(link[k], 7);
           x.target = ring[(k + 1) % 5];
           x.kind = 3'd1;
@@ -1836,16 +1919,22 @@ module meander_btb_tb;
         end
       end
       train_branches(list);
+      foreach (vacated[i])
+        send_training(training_request(vacated[i].pc, vacated[i].target, 3'd0, 2'd1, 4'd0));
+      settle();
       for (int r = 0; r < 4; r++) begin
         redirect_to(code.entries[code.entries.size() - 20 + 5 * r]);
         run(100);
       end
 
-      // five lines in the ring, one more than the ways
+      // five lines in the ring, one more than the ways: once its windows
+      // come from the table back to back, every lookup misses and each
+      // fill replaces the way that the same line's next lookup, five
+      // windows later, reads in the cycle of the write
       train_branches(closing);
       for (int r = 0; r < 4; r++) begin
         redirect_to(code.entries[code.entries.size() - 20 + 5 * r]);
-        run(80);
+        run(200);
       end
 
       // one branch of each ring moves within its block: its line is
