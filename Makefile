@@ -81,6 +81,17 @@ build/btb_bank/abstract/btb_bank.lef: build/btb_bank/abstract/btb_bank_SS.lib
 btb_bank-abstract: $(btb_bank_VIEWS)
 .PHONY: btb_bank-abstract
 
+# hand-off views of each level: GDS, netlist, SPEF and constraints, and the
+# bank's LEF and Liberty for each corner
+handoff: finish abstract
+	$(foreach level,$(LEVELS),$(call layout_stage,$(level),handoff) && \
+		mkdir -p build/handoff/$(level) && \
+		cp build/$(level)/final.gds build/handoff/$(level)/$(level).gds && \
+		cp build/$(level)/handoff/$(level).v build/$(level)/handoff/$(level).spef \
+			constraints/$(level).*.sdc build/handoff/$(level)/ && ) \
+	cp $(btb_bank_VIEWS) build/handoff/btb_bank/
+.PHONY: handoff
+
 # pictures of a layout, from its DEF
 build/%.png: build/%.def
 	$(call picture,$(firstword $(subst /, ,$*)),$<,$@)

@@ -776,9 +776,11 @@ SRAM row at the die's north or south edge. The block draws about 200 mA,
 about 5 mA a site.
 
 Each SRAM row draws 38 mA from a strip 21.6 um high along the die edge, and
-that strip lies under at most one row of bump sites. The top's share near
-the four SRAM rows depends on the widths and pitch of the M7 to M9 straps,
-and the top's power grid run must show it.
+that strip lies under at most one row of bump sites. The kit's M7 to M9
+have 0.4 ohm a square, so the current of a bank spreads from the bumps
+mostly through the M8 and M9 straps. These are 2 um wide, the widest that
+M8 allows, at a 6.4 um pitch for each rail. With straps of 1.6 um the top's
+drop at the banks' centres was 3.9%.
 
 Threshold voltages and idle power
 ---------------------------------
@@ -826,9 +828,22 @@ nearest the estimate, so ``L1_WAYS`` stays at 4. The planned size is
 therefore about 22,000 cells a bank and 15,500 at the top, 105,000 in all.
 No function was added or removed to approach the estimate.
 
-Status of the outline
----------------------
+RTL freeze and outline
+----------------------
 
-The die outline of 300.996 by 251.1 um and the bank outline of 144.504 by
-100.44 um follow from the placed area of the bank at 62% utilization and the
-1.2 to 1 ratio. They are fixed at RTL freeze, which has not been declared.
+The RTL is frozen, and with it the outline. Any later change to the RTL
+must give its reason from a report, a review or a failing test.
+
+===========================  ==========================================
+Item                         Fixed value
+===========================  ==========================================
+die                          300.996 x 251.1 um, 75,580 um2 (1.199 to 1)
+bank partition               144.504 x 100.44 um, 14,514 um2
+bank core                    143.424 x 99.9 um, 14,328 um2
+channel between banks        11.976 um
+top band                     300.996 x 50.22 um
+===========================  ==========================================
+
+The outlines follow from the placed area of the bank at 62% utilization
+and from the 1.2 to 1 ratio of the die (see "Die and partitions" and
+"Bank").

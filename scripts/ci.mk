@@ -8,9 +8,10 @@ ci:
 ci-lock:
 	signoff lock
 
-# the bench runs on the RTL at each level; the bank is tested where it stands
+# the bench runs on the RTL at each level, with coverage from RTL freeze on;
+# the bank is tested where it stands
 ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.ci
+	signoff run signoff/$*.toml --only lock,design,bench,coverage -j 4 --out build/signoff/$*.ci
 
 # mutants of each level's RTL against the bench; survivors stand in
 # signoff/pending until the bench catches them
