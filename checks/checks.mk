@@ -55,6 +55,7 @@ power_scope_btb_bank = power_bench/bench/dut/u_bank$(POWER_BANK)
 power_scope_meander_btb = power_bench/bench/dut
 power_measured_btb_bank = final netlist of btb_bank as u_bank$(POWER_BANK) with all four copies at gate level and the top as RTL
 power_measured_meander_btb = final netlist of meander_btb with the four banks as RTL
+power_limit_meander_btb = WHOLE_ONLY=1
 
 # the kit's models are RVT only, so each flavor gets a renamed copy
 build/checks/models/cells.v: $(wildcard $(kit)/verilog/stdcell/*.v)
@@ -92,7 +93,8 @@ build/checks/$(1)/power/%.vcd: build/checks/workload/%.span build/checks/$(1)/po
 	python3 checks/power_spans.py build/checks/workload/workload.log $$* build/checks/$(1)/power/$$*.log > /dev/null
 
 power_check_$(1) = SCOPE=$$(power_scope_$(1)) FULL_VCD=build/checks/$(1)/power/full.vcd \
-	IDLE_VCD=build/checks/$(1)/power/idle.vcd REPORTS=build/checks/$(1)/power MEASURED="$$(power_measured_$(1))"
+	IDLE_VCD=build/checks/$(1)/power/idle.vcd REPORTS=build/checks/$(1)/power MEASURED="$$(power_measured_$(1))" \
+	$$(power_limit_$(1))
 
 $(1)-check-power: build/checks/$(1)/power/full.vcd build/checks/$(1)/power/idle.vcd
 	@$$(call check,power_ratio,$(1),build/$(1)/$(POWER_STAGE).odb,build/checks/$(1)/power/power_ratio.log,$$(power_check_$(1)))

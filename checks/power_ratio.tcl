@@ -109,9 +109,15 @@ item clock_tree [expr {$clock_slew > 0.0 && $clock_slew <= $slew_limit}] \
     [format "%.0f ps of slew at most at a register clock pin (limit %.0f ps, twice the tree's target)" \
     $clock_slew $slew_limit]
 
+# The limit holds for the whole block. The top's own ratio is only a
+# figure, because its idle power is set against its share of full load.
 set ratio [expr {$idle / $full}]
-item idle_power_ratio [expr {$ratio <= $ratio_limit}] \
-    [format "%.4f, idle %.3f mW of full %.3f mW, standard cells (limit %.2f)" $ratio $idle $full $ratio_limit]
+set ratio_text [format "%.4f, idle %.3f mW of full %.3f mW, standard cells" $ratio $idle $full]
+if {[info exists env(WHOLE_ONLY)]} {
+    puts "     ratio          $ratio_text, judged with the banks by checks-power"
+} else {
+    item idle_power_ratio [expr {$ratio <= $ratio_limit}] [format "%s (limit %.2f)" $ratio_text $ratio_limit]
+}
 
 set srams 0
 foreach inst [$block getInsts] {
