@@ -98,6 +98,10 @@ build/%.png: build/%.def
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),build/$(level)/$(stage).def)): build/%.def: build/%.odb
 
+# the README's pictures, of each level's final layout
+doc/images/%.png: build/%/final.def flow/stages/picture.tcl
+	WIDTH=640 $(call picture,$*,$<,$@)
+
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 $(STAGES): %: $(foreach level,$(LEVELS),$(level)-%)
 abstract: btb_bank-abstract

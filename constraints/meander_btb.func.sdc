@@ -48,10 +48,10 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hre
 
 # scan ports, east edge
 # They carry no data in this mode, and mode shift gives them their budget.
-# A token 100 ps keeps the inputs constrained here, chains 0 to 15 on clk
-# and chain 16 on ahb_clk. The outputs are held only to the cycle, because
-# each core chain leaves its last bank through a lockup latch that opens
-# on the falling edge.
+# A token budget keeps them constrained here, chains 0 to 15 on clk and
+# chain 16 on ahb_clk: 100 ps at the inputs, and 10 ps at the outputs,
+# because each core chain leaves its last bank through a lockup latch that
+# opens on the falling edge.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -60,7 +60,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set_input_delay {*}$core -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 10 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$fabric -max 100 [get_ports {scan_in[16]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16]}]

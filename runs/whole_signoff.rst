@@ -40,5 +40,31 @@ the die's 806 windows, LVS, crossings and mutants. Its setup slack was
 +25.2 ps at SS and its hold slack +8.5 ps at FF.
 
 Run 13 repeated only the IR and slack checks on the top after the wider
-straps and the top's new clock gates: 0.99% on VDD and 0.89% on VSS, both
-at the region SRAMs, with setup at +26.6 ps and hold at +8.7 ps.
+M8 and M9 straps, and read 0.99%. That figure is void: the bank's whole run
+was emptying its folder at the time, so the top's check found no power for
+the four banks. Run 15 below repeats it with the bank's power in place.
+
+IR drop of the top
+------------------
+
+The top's share of the drop is 2%. The worst point of each rail is the
+middle of a bank, where the check draws the current of each of the bank's
+M6 pin straps. Those straps are 0.288 um wide, so most of the drop lay in
+them between the top's M7 straps and their middle, which a trial with M6
+at almost no resistance showed (0.66% in place of 2.55%).
+
+==============================================  =========  =========
+Grid of the top                                 VDD        VSS
+==============================================  =========  =========
+M7 0.544 um / 10.8 um, M8 and M9 1.6 um         3.91%      3.91%
+M8 and M9 2.0 um                                3.47%      3.51%
+M9 2.2 um, M7 1.6 um, pads fed over 16 um       2.55%      2.57%
+M7 0.8 um / 5.4 um                              1.40%      1.92%
+==============================================  =========  =========
+
+The first two rows are sign-off runs 10 and 14, the third and fourth trial
+runs of the same IR script on layouts of the flow; the whole run 16 judges
+the last. Feeding each pad as points every 2 um along each strap under it,
+in place of one point a strap, follows the pad's contact with the strap.
+The M7 straps at 5.4 um take the same share of M7 tracks as 1.6 um straps
+at 10.8 um, and the top still routed with no violation.

@@ -19,4 +19,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution 0.1 $::env(IMAGE)
+# the documents take a small copy of the picture
+if {[info exists ::env(WIDTH)]} {
+    save_image -width $::env(WIDTH) $::env(IMAGE)
+} else {
+    save_image -resolution 0.1 $::env(IMAGE)
+}

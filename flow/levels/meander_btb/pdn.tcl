@@ -7,13 +7,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # Rails on M1 and M2 join M5 and M6 straps in the band. M7 straps run over
 # the whole die and land on the banks' M6 straps. M8 and M9 carry power only
-# and are fed at the bumps, so the grid has no pins of its own. Their straps
-# are as wide as M8 allows (2 um), since the current of a bank spreads from
-# bumps 50 um apart through metal of 0.4 ohm a square, and 1.6 um straps
-# dropped 3.9% at the banks' centres. M6 straps are
-# kept sparse, because M6 carries most of the wires along the band. They are
-# laid out from the middle of the band, which leaves 3.5 um between each edge
-# of the band and its nearest M6 strap. A strap along an edge would take the
+# and are fed at the bumps, so the grid has no pins of its own. The current
+# of a bank spreads from bumps 50 um apart through metal of 0.4 ohm a square,
+# so the M8 straps are as wide as M8 allows (2 um) and the M9 straps as wide
+# as their spacing allows (2.2 um). The banks' M6 pin straps are only
+# 0.288 um wide, so M7 straps of each rail cross them every 5.4 um. With
+# 0.544 um M7 straps every 10.8 um and 1.6 um on M8 and M9 the drop at the
+# banks' centres was 3.9%, and 2.55% with the wider M8 and M9 alone.
+# M6 straps are kept sparse, because M6 carries most of the wires along the
+# band. They are laid out from the middle of the band, which leaves 3.5 um
+# between each edge of the band and its nearest M6 strap. A strap along an edge would take the
 # M6 tracks that the wires to the bank pins need to leave their pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,9 +30,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.8 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 6.4 -offset 1.6
-add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 2.2 -pitch 6.4 -offset 1.6
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the
 # rule deck's cut spacing, so their cut pitches are given.
@@ -65,7 +68,9 @@ add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch 0.078
 # Each rail has a bump every 50 um in both directions, and the VSS columns sit
 # halfway between the VDD columns, so that both arrays are centred on the die.
 # The sites are written as grid sources, one file a rail at the slow corner's
-# supply, and as points on each M9 strap of the rail under a 16 um pad.
+# supply, and as points every 2 um along each M9 strap of the rail under a
+# 16 um pad, since the pad joins each strap over its whole width. One point
+# a strap read 0.5% more drop.
 set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set bump_pitch 50.0
@@ -79,7 +84,7 @@ set strap_x(VSS) 4.8
 set volts(VDD) 0.63
 set volts(VSS) 0.0
 set points [open $build/reports/bump_sites.txt w]
-puts $points "# net layer x_um y_um, a point on each M9 strap under a $pad_width um pad"
+puts $points "# net layer x_um y_um, points every 2 um on each M9 strap under a $pad_width um pad"
 foreach net {VDD VSS} {
     set sources($net) [open $build/reports/bumps_$net.vsrc w]
 }
@@ -90,8 +95,11 @@ for {set column 0} {$column < $columns} {incr column} {
         set y [expr {$first_y + $row * $bump_pitch}]
         puts $sources($net) [format "%.3f, %.3f, %.1f, %.2f" $x $y $pad_width $volts($net)]
         for {set strap $strap_x($net)} {$strap < $die_width} {set strap [expr {$strap + 6.4}]} {
-            if {abs($strap - $x) <= $pad_width / 2} {
-                puts $points [format "%s M9 %.3f %.3f" $net $strap $y]
+            if {abs($strap - $x) > $pad_width / 2} {
+                continue
+            }
+            for {set offset -7.0} {$offset <= 7.0} {set offset [expr {$offset + 2.0}]} {
+                puts $points [format "%s M9 %.3f %.3f" $net $strap [expr {$y + $offset}]]
             }
         }
     }
