@@ -22,7 +22,7 @@ equiv, rtl              64 scan inputs of the banks are rewired by the
                         so the comparison holds them at 0
 ir                      3.9% on each rail at the banks' centres against the
                         top's 2% share; the M8 and M9 straps were widened
-                        from 1.6 to 2 um (run 13)
+                        from 1.6 to 2 um, and more (see below)
 levels                  the bank's run was older than an RTL change
 record                  no row yet
 ======================  ===================================================
@@ -42,7 +42,7 @@ the die's 806 windows, LVS, crossings and mutants. Its setup slack was
 Run 13 repeated only the IR and slack checks on the top after the wider
 M8 and M9 straps, and read 0.99%. That figure is void: the bank's whole run
 was emptying its folder at the time, so the top's check found no power for
-the four banks. Run 15 below repeats it with the bank's power in place.
+the four banks. Run 16 repeats it with the bank's power in place.
 
 IR drop of the top
 ------------------
@@ -60,11 +60,14 @@ M7 0.544 um / 10.8 um, M8 and M9 1.6 um         3.91%      3.91%
 M8 and M9 2.0 um                                3.47%      3.51%
 M9 2.2 um, M7 1.6 um, pads fed over 16 um       2.55%      2.57%
 M7 0.8 um / 5.4 um                              1.40%      1.92%
+M7 0.608 um / 5.4 um, banks' middles between    1.87%      1.84%
 ==============================================  =========  =========
 
-The first two rows are sign-off runs 10 and 14, the third and fourth trial
-runs of the same IR script on layouts of the flow; the whole run 16 judges
-the last. Feeding each pad as points every 2 um along each strap under it,
+The first two rows are sign-off runs 10 and 16, the others trial runs of
+the same IR script on layouts of the flow. Whole run 17 took the 0.8 um M7
+straps and failed only DRC, on rule M7.W.2 (118 markers: M7 at most 640 nm
+wide). Rule M7.W.3 also bars widths that are even multiples of 32 nm, so the
+straps are now 0.608 um, and whole run 18 judges that grid. Feeding each pad as points every 2 um along each strap under it,
 in place of one point a strap, follows the pad's contact with the strap.
 The M7 straps at 5.4 um take the same share of M7 tracks as 1.6 um straps
 at 10.8 um, and the top still routed with no violation.

@@ -11,7 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # of a bank spreads from bumps 50 um apart through metal of 0.4 ohm a square,
 # so the M8 straps are as wide as M8 allows (2 um) and the M9 straps as wide
 # as their spacing allows (2.2 um). The banks' M6 pin straps are only
-# 0.288 um wide, so M7 straps of each rail cross them every 5.4 um. With
+# 0.288 um wide, so M7 straps of each rail cross them every 5.4 um, as wide
+# as the rule deck allows (0.608 um: at most 0.64 um, and no even multiple
+# of 32 nm), and placed so that the middles of the banks lie between a VDD
+# and a VSS strap. With
 # 0.544 um M7 straps every 10.8 um and 1.6 um on M8 and M9 the drop at the
 # banks' centres was 3.9%, and 2.55% with the wider M8 and M9 alone.
 # M6 straps are kept sparse, because M6 carries most of the wires along the
@@ -30,7 +33,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.8 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.608 -pitch 5.4 -offset 0.64
 add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 6.4 -offset 1.6
 add_pdn_stripe -grid core -layer M9 -width 2.2 -pitch 6.4 -offset 1.6
 
