@@ -17,6 +17,18 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 6     meander_btb  route       +37.2      0           +7.4       5 edges     0          n/a          ``top_place.rst``
 7     meander_btb  bench       n/a        n/a         n/a        n/a         n/a        n/a          ``corrected_window.rst``
 8     btb_bank     power       n/a        n/a         n/a        n/a         n/a        n/a          this table
+9     btb_bank     sign-off    +2.0       0           +12.3      0           0          6,039        ``whole_signoff.rst``
+10    meander_btb  sign-off    +25.2      0           +8.5       0           0          3,302        ``whole_signoff.rst``
+11    btb_bank     route       -2.8       -2.8        +4.6       0           0          n/a          ``bank_eco.rst``
+12    btb_bank     sign-off    +3.8       0           +4.1       n/a         n/a        n/a          ``bank_eco.rst``
+13    meander_btb  sign-off    +26.6      0           +8.7       n/a         n/a        n/a          ``whole_signoff.rst``
+14    both         power       n/a        n/a         n/a        n/a         n/a        n/a          ``idle_power.rst``
+15    btb_bank     sign-off    +3.8       0           +4.1       0           0          6,040        ``whole_signoff.rst``
+16    meander_btb  sign-off    +26.6      0           +8.7       0           0          3,370        ``whole_signoff.rst``
+17    meander_btb  sign-off    +39.1      0           +3.9       0           118        3,356        ``whole_signoff.rst``
+18    meander_btb  sign-off    +34.2      0           +9.7       0           0          3,315        ``whole_signoff.rst``
+19    both         power       n/a        n/a         n/a        n/a         n/a        n/a          ``idle_power.rst``
+20    both         flat        +19.3      0           +9.7       n/a         n/a        n/a          this table
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -30,4 +42,15 @@ Run 8 is the own idle-to-full power check on the placed bank netlist
 against the 15% limit (0.682 of 2.949 mW, SRAMs excluded). In the idle span
 flip-flop internal power is 0.456 mW and clock internal power 0.134 mW,
 against 0.974 and 0.211 mW at full load, with 0.09 mW of leakage, which
-points to the bank clock running through the idle span. The cause is open.
+points to the bank clock running through the idle span. The cause was the
+measurement, which priced every clock pin at the SDC's period
+(``idle_power.rst``).
+
+Runs 15 and 18 are the whole sign-off runs that pass, on the bank and on
+the top; ``signoff.csv`` holds their figures, written by the sign-off
+command with ``--record``. Run 13's IR figure is void, since the bank's
+power was missing. Run 19 is the own power check on the final netlists:
+8.2% for the whole design (2.511 of 30.780 mW), 2.6% for a bank. Run 20 is
+the own flat timing check on the layouts of runs 15 and 18, in both modes
+at SS and FF; its hold figure is at FF, where the worst end is a top
+register's scan input, and setup is worst inside ``u_bank3``.

@@ -29,3 +29,8 @@ queue and the crossbar's control registers now have clock gates whose
 enables are registers, which leaves 82 registers on the free clock. The
 ratio with these gates is measured by the power check of the whole-run
 netlists and is given in the README.
+
+On the final netlists of runs 15 and 18 (run 19), the whole design idles
+at 2.511 of 30.780 mW of standard-cell power, 8.2% against the limit of
+15%. A bank idles at 0.150 of 5.820 mW (2.6%), and the top at 1.911 of
+7.500 mW, a figure only, since the limit holds for the block.

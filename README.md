@@ -10,91 +10,113 @@ port complete the top level (`meander_btb`).
 
 ![Routed top level with its four bank copies](doc/images/meander_btb.png)
 
-The design is **not signed off**. One whole run of the sign-off command was
-made on the bank (build/signoff/btb_bank, commit 41b0f1c), and it failed on
-gate-level simulation, structure and record, with every layout, timing,
-DRC, LVS, power and IR check passing. No whole run of the top has been made.
-The open items are listed below and in `signoff/pending`.
+Both levels pass the sign-off command: `signoff run` gives **SIGNOFF PASS**
+for `btb_bank` (27 checks passed) and for `meander_btb` (29 passed,
+including the check that the bank's own run passed on the same GDS and
+RTL). The project's own checks, which the command does not make, pass on
+those runs' layouts: flat timing across both levels, the scan shift through
+every chain, the four-state reset simulation and the idle-to-full power
+ratio. One item stays open in `signoff/pending`: the specification's
+planned size in the locked limits, which is twice the requirements'
+estimate (see below).
+
+The RTL is frozen, with the outline, as the specification states under
+"RTL freeze and outline".
 
 ## Targets and results
 
+Figures come from the whole sign-off runs of both levels on commit
+f270cbd (bank: `build/signoff/btb_bank`, runs/ run 15; top:
+`build/signoff/meander_btb`, run 18) and from the own checks on those runs'
+layouts, unless a row says otherwise.
+
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| sustained first-level answers a cycle | 2.0 | 2.000 | bench run `+test=workload`, sign-off bench check, commit 2236b1b |
+| sustained first-level answers a cycle | 2.0 | 2.000 | bench run `+test=workload`, sign-off bench check |
 | first-level round trip, banks 0 to 3 | 4 cycles | 4, 4, 4, 4 | same run |
 | second-level round trip, banks 0 to 3 | 5 cycles | 5, 5, 5, 5 | same run |
-| bench runs passing | 12 of 12 | 12 of 12, both levels | sign-off bench check, commit 2236b1b |
-| bank setup slack, SS, `func` | at least 0 | +2.0 ps | sign-off layout checks on the routed bank (`build/signoff/btb_bank.layout`), commit 41b0f1c |
-| bank hold slack, FF | at least 0 | +12.3 ps | same run |
-| bank port-register skew | within 30 ps of the mean | 21.0 ps | same run |
-| bank utilization | 62% | 62.8% | same run |
-| bank outline | fixed at freeze | 144.504 x 100.44 um | same run |
-| top die | about 1.2 to 1 | 300.996 x 251.1 um (1.199 to 1) | top finish DEF, commit 41b0f1c |
-| channel between banks | at most 12 um | 11.976 um | same DEF |
-| top setup and hold slack | at least 0 | +25.2 ps SS, +8.5 ps FF | sign-off layout checks on the routed top (`build/signoff/meander_btb.layout`: slack, clocks, electrical, placement, macros, grid, routing, IR all pass), commit ec4d23c |
-| router violations | 0 | 0 at both levels | route stage reports |
-| equivalence of the last layout netlist to the RTL | proved | proved at both levels | CI equivalence steps |
-| mutants caught, all and control | 85% and 70% | bank 26 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | sign-off mutants check on the RTL of commit 1aab6d7, run outside CI before it joined |
-| SLVT share | at most 32% | 0% at both levels | own check `checks/vt_share.tcl`, placed databases |
-| static IR drop | 1% bank, 2% top | 0.48% bank (placement-stage estimate), 1.66% top | top: sign-off IR check fed over the M8 pins, same run; bank: not yet judged by sign-off |
-| idle to full standard-cell power | at most 15% | 23.1% for one bank (0.682 of 2.949 mW); the whole design not yet measured | own check `checks/power_ratio.tcl` on the placed bank netlist `u_bank0` with the workload's spans, SS, commit 1aab6d7 RTL; SRAMs excluded (3 mW each, an estimate) |
-| cells | 70,000 a bank, 33,000 top (plan) | 22,340 a bank, 15,497 top | first synthesis |
+| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 at both levels, from every start state | sign-off bench and gatesim checks |
+| bank setup slack, SS | at least 0 | +3.8 ps | bank sign-off slack check |
+| bank hold slack | at least 0 | +4.1 ps (FF) | same |
+| bank port-register skew | within 42.5 ps | 21.5 ps | bank sign-off clocks check |
+| top setup and hold slack | at least 0 | +34.2 ps SS, +9.7 ps FF | top sign-off slack check |
+| flat setup and hold slack, both modes, SS and FF | at least 0 | +19.3 ps SS, +9.7 ps FF | own check `make flat-timing` |
+| bank clock arrival spread between copies | small | 2.1 ps SS, 5.5 ps FF at the clock pins | same |
+| static IR drop | 1% bank, 2% top (3% in all) | 0.75% bank, 1.87% top (VDD; VSS 1.84%) | sign-off IR checks, top fed at the bump sites |
+| idle to full standard-cell power | at most 15% | 8.2% whole design (2.511 of 30.780 mW; bank 2.6%, top alone 25.5%) | own check `make checks-power` on the final netlists, SS; SRAMs left out, 3 mW each, an estimate |
+| SLVT share | at most 32% | 0% at both levels | own check `checks/vt_share.tcl` |
+| bank utilization | 62% | 62.8% | own check `checks/utilization.tcl` |
+| die | about 1.2 to 1 | 300.996 x 251.1 um, 75,580 um2 (1.199 to 1) | top final DEF |
+| channel between banks | at most 12 um | 11.976 um | same |
+| scan chains | 16 a bank, 17 at the top | 16 (9,870 flip-flops), 17 (44,101) | own check `make scan-shift` |
+| control outputs unknown after reset | 0 | 0 at both levels | own check `make reset-x` |
+| mutants caught, all and control | 85% and 70% | bank 29 of 30 and 20 of 20, top 26 of 30 and 18 of 20 | sign-off mutants check, default draw |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off coverage check |
+| router violations, DRC, LVS | 0 | 0, pass, pass at both levels | sign-off routing, drc and lvs checks |
+| cells | 70,000 a bank, 33,000 top (estimate) | 22,315 a bank, 15,139 top | sign-off size check |
 
 Every bank is equal, so the round trips are the same for each bank by
 construction; the bench measures them at the ports for each bank.
 
 ## Closed and open
 
-Closed: the specification and interface, the RTL at full size, the reference
-model and the self-checking bench (12 runs), both levels synthesized, placed,
-with clock trees, routed with no router violation and merged to GDS, the
-bank's views from its routed database, equivalence of both layouts to the
-RTL, the early constraint checks, and the own floorplan, utilization and Vt
-checks with their bad inputs.
+Closed: the specification and interface, the RTL at full size (frozen),
+the reference model and the self-checking bench (12 runs), both levels
+synthesized, placed, with scan chains and clock trees, routed with no
+router violation, taken through the ECO stage and merged to GDS, the bank's
+LEF and Liberty for each corner, whole sign-off runs that pass at both
+levels, flat timing, scan shift, reset and power checks that pass, the
+hand-off views (`make handoff`), and CI with coverage from freeze on.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-* The bank's whole sign-off run (commit 41b0f1c) failed gate-level
-  simulation, structure and record. Gate-level simulation now passes on both
-  netlists from every start state (sign-off gatesim check,
-  `build/signoff/btb_bank.gatesim`, after the reference model's readings of
-  the deferred register and of a zero-bubble write during a flush). The
-  bench only notes, without failing, the check cases
-  `a_first_redirect_b_second_hit` and `a_second_redirect_b_first_disagrees`,
-  which the random program of run `test=checks` misses from some start
-  states, and it stops the window stream before a flush when the table is
-  nearly full, since a replacement racing a flush moves the round-robin
-  pointer where the ports cannot show it.
-* A whole sign-off run of the top, flat timing across both levels with
-  extracted parasitics, the scan shift simulation through every chain and
-  the four-state reset simulation have not been run.
-* Coverage is not yet in CI (it joins at RTL freeze). The mutants check
-  passes at both levels, but its survivors still want better tests: at the
-  bank the first-level read selection, replacement pointers and the SRAM
-  write data, at the top the training dispatch to bank 0, a flush forcing
-  agreement, and the flush term of the first-level write enable.
-* The idle-to-full power ratio of one bank is 23.1%, over the 15% limit.
-  In the idle span the bank's flip-flops and clock tree still draw 0.456 and
-  0.134 mW of internal power, against 0.974 and 0.211 mW at full load, while
-  leakage is 0.09 mW, which points to the bank clock running through the idle
-  span. The cause has not been found yet. The ratio of the whole design has
-  not been measured.
-* The flow's own timer reads -37.5 ps after routing on two scan outputs of
-  the top, where sign-off passes; its reference for port budgets differs
-  from sign-off's with two corners loaded.
-* The flow gate (`scripts/flow_gate.py`) cannot yet read placement,
-  supply-connection and wiring results from the stage reports, so CI runs
-  it only on its bad input.
-* RTL freeze has not been declared.
+* `planned_size` in `signoff/pending`: the locked limits plan 140,000 cells
+  a bank and 66,000 at the top, twice the requirements' estimates of 70,000
+  and 33,000. The design has 22,315 and 15,139, within either figure, so
+  the size check passes; the locked figure itself misstates the
+  requirements and is left for correction.
+* The margins are thin in places: hold inside the bank +4.1 ps, the bank's
+  setup +3.8 ps on an input port, and the top's IR drop 1.87% of its 2%
+  share.
+
+Known weaknesses of the verification:
+
+* Mutants at the top still survive in the first-level row clock gate of
+  one bank (an inverted gate clock) and in one bank's round-robin
+  pointer, because the workload seldom runs the zero-bubble ring back to
+  back; a bit of one event counter survives because no short test counts
+  to 2^27. A second draw (`--seed 3`) catches only 23 of 30 at the top,
+  below the bar. Three survivors cannot be seen at the ports: extra clock
+  pulses of an idle bank, a first-level write in the cycle whose flush
+  clears its valid bit, and the cycle of the flush edge F, which the
+  interface does not fix.
+* The bench stops the window stream before a flush when the zero-bubble
+  table is nearly full, since a replacement racing a flush moves the
+  round-robin pointer where the ports cannot show it.
+* The scan shift and reset simulations run without cell delays, so the
+  lockup latches' half period is left to static timing, and the scan check
+  takes each chain's expected length from the same netlist it simulates.
+* Hold inside the bank is +4.1 ps at sign-off, below the 4 to 6 ps by
+  which flat timing can read hold inside a block worse; the flat run read
+  +9.7 ps at FF over both levels.
+* DRC runs on a sample of the windows (36 of 165 in the bank, 162 of 806
+  at the top), as the sign-off command draws them.
 
 ## Use
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench and mutants checks at both levels, the flow at full size through detailed
-routing, the early constraint runs on the placed designs, the equivalence
-checks and the own checks. `make signoff` rebuilds both levels to GDS and runs
-the whole sign-off command at each level. `make place`, `make route` and
-`make <level>-<stage>` run parts of the flow.
+bench, coverage and mutants checks at both levels, the flow at full size
+through detailed routing and its ECO stage, a gate on the flow's reports
+(slack, router DRC, overflow, placement, supplies, wiring), the early
+constraint runs on the placed designs, the equivalence checks and the own
+floorplan, utilization and Vt checks with their bad inputs.
+
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off
+command at each level, then the own checks: `make flat-timing`,
+`make scan-shift`, `make reset-x` and `make checks-power`, each of which
+has a `check-bad-*` target that runs it on its bad input in `tests/cases/`.
+`make handoff` collects the hand-off views under `build/handoff/`. `make
+<level>-<stage>` runs part of the flow.
 
 The project needs the installed sign-off command `signoff` and the tools
 named in `tools/README.rst`, which also says which tool runs each step.
@@ -108,9 +130,9 @@ Build products go to `build/`, which may be a link to a cache folder.
 | `macros/` | behavioural models of the SRAM macros |
 | `model/`, `tb/` | reference model and testbench |
 | `constraints/` | constraints by level and mode |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and hand-off scripts |
 | `tools/` | the tool layer: make include, synthesis script, equivalence |
 | `checks/`, `scripts/` | own checks and CI steps |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions |
 | `doc/` | specification, interface, review table and integration notes |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the recorded sign-off figures |
