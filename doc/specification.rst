@@ -778,9 +778,12 @@ about 5 mA a site.
 Each SRAM row draws 38 mA from a strip 21.6 um high along the die edge, and
 that strip lies under at most one row of bump sites. The kit's M7 to M9
 have 0.4 ohm a square, so the current of a bank spreads from the bumps
-mostly through the M8 and M9 straps. These are 2 um wide, the widest that
-M8 allows, at a 6.4 um pitch for each rail. With straps of 1.6 um the top's
-drop at the banks' centres was 3.9%.
+through M8 straps 2 um wide (the widest that M8 allows) and M9 straps
+2.2 um wide, at a 6.4 um pitch for each rail. The banks' M6 pin straps are
+0.288 um wide, so M7 straps of each rail, 0.608 um wide, cross them every
+5.4 um, with the middle of each bank between a VDD and a VSS strap. The top's
+drop is then 1.87%, within its 2% share, where 1.6 um straps on M8 and M9
+and M7 straps every 10.8 um gave 3.9%.
 
 Threshold voltages and idle power
 ---------------------------------
