@@ -109,12 +109,16 @@ bench, coverage and mutants checks at both levels, the flow at full size
 through detailed routing and its ECO stage, a gate on the flow's reports
 (slack, router DRC, overflow, placement, supplies, wiring), the early
 constraint runs on the placed designs, the equivalence checks and the own
-floorplan, utilization and Vt checks with their bad inputs.
+floorplan, utilization and Vt checks with their bad inputs. On commit
+df7d2c2 it passed in a fresh clone with an empty HOME: 14 steps passed,
+0 failed, in 17 minutes.
 
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off
 command at each level, then the own checks: `make flat-timing`,
 `make scan-shift`, `make reset-x` and `make checks-power`, each of which
 has a `check-bad-*` target that runs it on its bad input in `tests/cases/`.
+These checks and their bad inputs read the sign-off runs' layouts, so they
+are not part of CI.
 `make handoff` collects the hand-off views under `build/handoff/`. `make
 <level>-<stage>` runs part of the flow.
 
