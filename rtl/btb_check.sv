@@ -580,8 +580,10 @@ module btb_check (
   assign table_write = {ENTRIES{write_go & ~staged_clear}} & staged_choice;
   assign table_clear = {ENTRIES{write_go & staged_clear}} & staged_match;
 
+  // a flush returns the pointer to its reset value, so that the table after
+  // F does not depend on replacements made between the command and F
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n || flush_start)
       round_robin <= 4'd0;
     else if (write_go && !staged_clear && staged_round_robin)
       round_robin <= (round_robin == 4'(ENTRIES - 1)) ? 4'd0 : round_robin + 4'd1;
