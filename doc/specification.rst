@@ -11,9 +11,8 @@ and an AHB-Lite port holds the enables, a flush command and event counters.
 
 The block is built in ASAP7 as one top level, ``meander_btb``, and four
 placed copies of one hardened partition, ``btb_bank`` (instances
-``u_bank0`` to ``u_bank3``). The plan estimated about 313,000 cells and 34
-SRAM macros as placed. The first synthesis gives 22,340 cells a bank and
-15,497 at the top, about 105,000 in all, with the 34 SRAMs (see Size).
+``u_bank0`` to ``u_bank3``). It holds about 105,000 cells and 34 SRAM
+macros, the planned size of "Size".
 
 Targets
 -------
@@ -824,12 +823,13 @@ set from that measurement.
 Size
 ----
 
-A bank was estimated at 70,000 cells and the top at 33,000. The first
-synthesis gives 22,340 cells a bank (9,870 registers) at ``L1_WAYS`` = 4,
-and 15,497 at the top. Four ways is the largest setting, and it is the one
-nearest the estimate, so ``L1_WAYS`` stays at 4. The planned size is
-therefore about 22,000 cells a bank and 15,500 at the top, 105,000 in all.
-No function was added or removed to approach the estimate.
+The planned size is the first synthesis's: 22,000 cells a bank and 15,500
+at the top, 105,000 in all, at ``L1_WAYS`` = 4. The early estimate was
+313,000 cells (70,000 a bank and 33,000 at the top). The first synthesis
+gave 22,340 cells a bank (9,870 registers) and 15,497 at the top. Four ways
+is the largest setting, so ``L1_WAYS`` stays at 4, and no function was added
+or removed to approach the estimate. The size limit is twice the planned
+size, 44,000 cells for ``btb_bank`` and 31,000 for ``meander_btb``.
 
 RTL freeze and outline
 ----------------------
@@ -850,3 +850,16 @@ top band                     300.996 x 50.22 um
 The outlines follow from the placed area of the bank at 62% utilization
 and from the 1.2 to 1 ratio of the die (see "Die and partitions" and
 "Bank").
+
+Changes to the RTL after the freeze:
+
+=============================  ===========================================
+Change                         Reason
+=============================  ===========================================
+the zero-bubble round-robin    a replacement made between the ``FLUSH``
+pointer returns to entry 0 at  write and edge F moved the pointer, and F
+the flush edge F               cleared every entry, so the next
+                               replacement after a flush depended on writes
+                               that the ports cannot show (the bench had
+                               to stop the window stream before a flush)
+=============================  ===========================================

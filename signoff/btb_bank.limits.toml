@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 140000
+# twice the planned size of 22,000 cells that the first synthesis set
+cells = 44000
 
 [limits]
 ir_drop_pct = 1.0
@@ -24,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# the partition outline fixed at RTL freeze: 144.504 x 100.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 14500
+max = 14530

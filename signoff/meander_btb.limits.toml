@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 66000
+# twice the planned size of 15,500 cells that the first synthesis set
+cells = 31000
 
 [limits]
 ir_drop_pct = 2.0
@@ -70,3 +71,50 @@ load_ff = 10
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 2.0
+
+# the outline fixed at RTL freeze: 300.996 x 251.1 um
+[[goal]]
+figure = "die_area_um2"
+min = 75500
+max = 75600
+
+# fixed round trips, the same for every bank
+[[goal]]
+figure = "bench_l1_round_trip_bank0"
+min = 4
+max = 4
+
+[[goal]]
+figure = "bench_l1_round_trip_bank1"
+min = 4
+max = 4
+
+[[goal]]
+figure = "bench_l1_round_trip_bank2"
+min = 4
+max = 4
+
+[[goal]]
+figure = "bench_l1_round_trip_bank3"
+min = 4
+max = 4
+
+[[goal]]
+figure = "bench_l2_round_trip_bank0"
+min = 5
+max = 5
+
+[[goal]]
+figure = "bench_l2_round_trip_bank1"
+min = 5
+max = 5
+
+[[goal]]
+figure = "bench_l2_round_trip_bank2"
+min = 5
+max = 5
+
+[[goal]]
+figure = "bench_l2_round_trip_bank3"
+min = 5
+max = 5
