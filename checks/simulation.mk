@@ -7,21 +7,28 @@ RESET_X_CYCLES ?= 400
 
 simulation := build/checks/simulation
 simulation_models := build/checks/models/cells.v $(wildcard macros/*.sv)
-chains_btb_bank := 16
-chains_meander_btb := 17
+
+# The scan plan of a level comes from its build folder (the synthesized
+# netlist and the logs of the scan swap and stitch steps) and from its flow
+# settings, not from the netlist under test. They are read as they stand and
+# never rebuilt from here.
+BANK_BUILD ?= build/btb_bank
+TOP_BUILD ?= build/meander_btb
 
 # A check prints its result lines. The shifted bits and the simulator's
 # warnings stay in its log.
 # $(call scan_shift,LEVEL,FOLDER,BANK_NETLIST[,TOP_NETLIST])
-scan_shift = $(call need,SIM_GATES)mkdir -p $(2) && \
-	python3 checks/scan_shift_chains.py trace --level $(1) --bank $(3) $(if $(4),--top $(4)) \
+scan_shift = $(call need,SIM_GATES)mkdir -p $(2) && rm -f $(2)/plan.json $(2)/chains.txt $(2)/scan_shift.report && \
+	python3 checks/scan_shift_chains.py plan --level $(1) --bank-build $(BANK_BUILD) $(if $(4),--top-build $(TOP_BUILD)) \
+		--output $(2)/plan.json && \
+	python3 checks/scan_shift_chains.py trace --level $(1) --plan $(2)/plan.json --bank $(3) $(if $(4),--top $(4)) \
 		--output $(2)/chains.txt > $(2)/plusargs.txt && \
 	{ $(SIM_GATES) scan_shift_$(1) $(4) $(3) $(simulation_models) checks/scan_shift.sv \
 		$$(cat $(2)/plusargs.txt) > $(2)/scan_shift.log 2>&1 \
 		|| { grep -Ev '^(IN|OUT) ' $(2)/scan_shift.log | tail -n 20; echo "FAIL the scan shift simulation of $(1) did not run"; exit 1; }; } && \
-	python3 checks/scan_shift_chains.py compare --chains $(2)/chains.txt --log $(2)/scan_shift.log \
-		--expect $(chains_$(1)) > $(2)/scan_shift.report; \
-	status=$$?; cat $(2)/scan_shift.report; exit $$status
+	python3 checks/scan_shift_chains.py compare --plan $(2)/plan.json --chains $(2)/chains.txt --log $(2)/scan_shift.log \
+		> $(2)/scan_shift.report; \
+	status=$$?; test ! -f $(2)/scan_shift.report || cat $(2)/scan_shift.report; exit $$status
 
 # $(call reset_x,LEVEL,FOLDER,SOURCES[,SIMULATOR])
 reset_x = $(call need,SIM_GATES)mkdir -p $(2) && \
@@ -68,6 +75,10 @@ $(bad)/scan/btb_bank.v: $(BANK_NETLIST) tests/cases/scan_shift_bank_bad.awk
 	mkdir -p $(dir $@)
 	awk -f tests/cases/scan_shift_bank_bad.awk $< $< > $@
 
+$(bad)/scan_dropped/btb_bank.v: $(BANK_NETLIST) tests/cases/scan_shift_bank_dropped.awk
+	mkdir -p $(dir $@)
+	awk -f tests/cases/scan_shift_bank_dropped.awk $< $< > $@
+
 $(bad)/reset/btb_bank.v: $(BANK_NETLIST) tests/cases/reset_x_bank_bad.sed
 	mkdir -p $(dir $@)
 	sed -f tests/cases/reset_x_bank_bad.sed $< > $@
@@ -76,12 +87,24 @@ $(bad)/reset/meander_btb.v: $(TOP_NETLIST) tests/cases/reset_x_top_bad.sed
 	mkdir -p $(dir $@)
 	sed -f tests/cases/reset_x_top_bad.sed $< > $@
 
-check-bad-scan-shift: $(bad)/scan/btb_bank.v $(simulation_models)
+# A flip-flop dropped from chain 7 can leave the chain within the balance of
+# the strips, so that only its stitched length and the totals show the loss.
+# Every other chain must still pass.
+check-bad-scan-shift: $(bad)/scan/btb_bank.v $(bad)/scan_dropped/btb_bank.v $(simulation_models)
 	@if ( $(call scan_shift,btb_bank,$(bad)/scan,$<) ) > $(bad)/scan/check.log 2>&1; \
 	then echo "the scan shift check passed its bad input $<"; exit 1; fi; \
 	$(call expect_simulation_failure,scan shift,$(bad)/scan/check.log,\
 		'chain 3 is missing' 'structure chain 3 ' 'chain 5 .*data mismatches' \
 		'chain 9 .*unknown outputs after flushing' 'structure chain 12 passes scan_lockup_12')
+	@if ( $(call scan_shift,btb_bank,$(bad)/scan_dropped,$(bad)/scan_dropped/btb_bank.v) ) > $(bad)/scan_dropped/check.log 2>&1; \
+	then echo "the scan shift check passed its bad input $(bad)/scan_dropped/btb_bank.v"; exit 1; fi; \
+	$(call expect_simulation_failure,scan shift of a dropped flip-flop,$(bad)/scan_dropped/check.log,\
+		'structure chain 7 holds [0-9]+ flip-flops in the netlist where the plan has ' \
+		'chain 7 length [0-9]+ where the plan has ' \
+		'structure the netlist holds [0-9]+ scan flip-flops where the plan has ' \
+		'the chains shift [0-9]+ flip-flops in all where the plan has '); \
+	passed=$$(grep -c '^PASS chain ' $(bad)/scan_dropped/check.log); \
+	test $$passed -eq 15 || { echo "scan shift of a dropped flip-flop passed $$passed other chains, not 15"; exit 1; }
 
 check-bad-reset-x: $(bad)/reset/meander_btb.v $(bad)/reset/btb_bank.v $(simulation_models)
 	@if ( $(call reset_x,meander_btb,$(bad)/reset/meander_btb,$(bad)/reset/meander_btb.v $(bad)/reset/btb_bank.v) ) \
