@@ -81,16 +81,108 @@ build/btb_bank/abstract/btb_bank.lef: build/btb_bank/abstract/btb_bank_SS.lib
 btb_bank-abstract: $(btb_bank_VIEWS)
 .PHONY: btb_bank-abstract
 
-# hand-off views of each level: GDS, netlist, SPEF and constraints, and the
-# bank's LEF and Liberty for each corner
-handoff: finish abstract
-	$(foreach level,$(LEVELS),$(call layout_stage,$(level),handoff) && \
-		mkdir -p build/handoff/$(level) && \
-		cp build/$(level)/final.gds build/handoff/$(level)/$(level).gds && \
-		cp build/$(level)/handoff/$(level).v build/$(level)/handoff/$(level).spef \
-			constraints/$(level).*.sdc build/handoff/$(level)/ && ) \
-	cp $(btb_bank_VIEWS) build/handoff/btb_bank/
-.PHONY: handoff
+# hand-off
+# Every view is written from the final layout of its level, and each
+# corner's timing view in a session of its own. The partition's views that
+# the top's own layout reads stay under build/btb_bank/abstract.
+HANDOFF := build/handoff
+handoff_views = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+handoff_layout = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).gds \
+	$(if $(handoff_layout_inputs_$(1)),$(HANDOFF)/$(1)/$(1)_alone.gds)
+handoff_sdc = $(foreach mode,func shift,$(HANDOFF)/$(1)/$(1).$(mode).sdc)
+handoff_pins = $(HANDOFF)/$(1)/$(1).pins.csv
+handoff_groups := views layout sdc pins
+
+# the final stage writes the final DEF and GDS beside its database
+$(foreach level,$(LEVELS),$(eval build/$(level)/final.def build/$(level)/final.gds: build/$(level)/finish.odb))
+
+# the top's GDS takes the bank's layout in
+handoff_layout_inputs_meander_btb := build/btb_bank/final.gds
+
+# the floorplans lay the bank's pins outward from the middle of its north
+# edge, and the top's along its west and east edges from the south
+pin_order_btb_bank := --edges north --start middle
+pin_order_meander_btb := --edges west east --start end
+
+# $(call handoff_view_rules,LEVEL,CORNER)
+define handoff_view_rules
+build/$(1)/stamps/handoff_views_$(2).sum: build/$(1)/finish.odb FORCE
+	@$$(call stamp,$$@,flow/stages/abstract.tcl $$(call level_inputs,$(1)) $$<)
+
+$(HANDOFF)/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),$(HANDOFF)/$(1)/$(1).lef) &: build/$(1)/stamps/handoff_views_$(2).sum
+	$$(call layout_stage,$(1),abstract,CORNER=$(2) SOURCE=finish OUTPUT=$(HANDOFF)/$(1) \
+		GENERATOR="make handoff with flow/stages/abstract.tcl from the final layout of $(1)",_handoff_$(2))
+endef
+
+define handoff_rules
+build/$(1)/stamps/handoff.sum: build/$(1)/finish.odb $$(handoff_layout_inputs_$(1)) FORCE
+	@$$(call stamp,$$@,flow/stages/handoff.tcl flow/stages/gds.py $$(call level_inputs,$(1)) $$< \
+		build/$(1)/final.def $$(handoff_layout_inputs_$(1)))
+
+$$(call handoff_layout,$(1)) &: build/$(1)/stamps/handoff.sum
+	$$(call layout_stage,$(1),handoff,OUTPUT=$(HANDOFF)/$(1))
+
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).pins.csv: build/$(1)/finish.odb scripts/pin_table.py
+	mkdir -p $$(dir $$@) && python3 scripts/pin_table.py build/$(1)/final.def $$@ $$(pin_order_$(1))
+
+$(foreach group,$(handoff_groups),
+$(1)-handoff-$(group): $$(call handoff_$(group),$(1))
+.PHONY: $(1)-handoff-$(group))
+
+# the manifest is written anew at every call, since it names the commit
+$(HANDOFF)/$(1)/manifest.csv: $(foreach group,$(handoff_groups),$$(call handoff_$(group),$(1))) FORCE
+	python3 scripts/manifest.py $$@ $(foreach group,$(handoff_groups),$(1)-handoff-$(group) $$(call handoff_$(group),$(1)))
+
+$(1)-handoff: $(HANDOFF)/$(1)/manifest.csv
+.PHONY: $(1)-handoff
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_view_rules,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# The assembled GDS is read back: every cell but the SRAM abstracts has a
+# layout, and the outline and the banks' placements are those of the top's
+# final DEF.
+gds_readback = python3 checks/gds_readback.py $(1) $(2) --block btb_bank --block-gds $(HANDOFF)/btb_bank/btb_bank.gds \
+	--abstract fakeram7_128x64 fakeram7_256x34
+
+check-gds: $(HANDOFF)/meander_btb/meander_btb.gds $(HANDOFF)/btb_bank/btb_bank.gds
+	@mkdir -p build/checks && $(call gds_readback,$<,build/meander_btb/final.def) > build/checks/gds_readback.log; \
+		status=$$?; cat build/checks/gds_readback.log; exit $$status
+
+# bad inputs: a DEF with u_bank3 moved by one track and turned, and the top's
+# own GDS, whose banks are empty cells
+check-bad-gds: $(HANDOFF)/meander_btb/meander_btb.gds $(HANDOFF)/meander_btb/meander_btb_alone.gds $(HANDOFF)/btb_bank/btb_bank.gds
+	@mkdir -p build/checks/tests; \
+	expect() { log=build/checks/tests/gds_readback_$$1.log; shift; gds=$$1; def=$$2; shift 2; \
+		if $(call gds_readback,$$gds,$$def) > $$log 2>&1; then echo "gds_readback passed $$gds against $$def"; exit 1; fi; \
+		for item in "$$@"; do grep -q "^FAIL $$item " $$log \
+			|| { echo "gds_readback did not fail $$item on $$gds against $$def"; tail -n 20 $$log; exit 1; }; done; \
+		grep "^FAIL" $$log; echo "gds_readback fails on $$gds against $$def as it must: $$*"; }; \
+	expect moved $(HANDOFF)/meander_btb/meander_btb.gds tests/cases/gds_readback_moved_bank.def placements; \
+	expect alone $(HANDOFF)/meander_btb/meander_btb_alone.gds build/meander_btb/final.def cells block_layout
+
+handoff: finish abstract $(foreach level,$(LEVELS),$(level)-handoff) check-gds
+.PHONY: handoff check-gds check-bad-gds
+
+# Committed views for chip integration: the LEF and Liberty views and the
+# pin order of each level, and the pictures of the assembled layout. They
+# are refreshed from the built ones after each final layout.
+committed_views := $(foreach level,$(LEVELS),$(patsubst $(HANDOFF)/%,views/%,$(call handoff_views,$(level)) $(call handoff_pins,$(level))))
+$(committed_views): views/%: $(HANDOFF)/% FORCE
+	mkdir -p $(dir $@) && cp $< $@
+
+doc/images/meander_btb_assembled.png: $(HANDOFF)/meander_btb/meander_btb.gds flow/stages/gds_picture.py
+	python3 flow/stages/gds_picture.py $< $@ --width 1000
+
+doc/images/meander_btb_assembled_small.png: $(HANDOFF)/meander_btb/meander_btb.gds flow/stages/gds_picture.py
+	python3 flow/stages/gds_picture.py $< $@ --width 480
+
+views: $(committed_views) doc/images/meander_btb_assembled.png doc/images/meander_btb_assembled_small.png
+.PHONY: views
 
 # pictures of a layout, from its DEF
 build/%.png: build/%.def

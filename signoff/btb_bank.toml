@@ -59,3 +59,16 @@ reason = "each scan chain ends in a lockup latch that opens on the falling edge,
 what = "unread_input"
 names = ["lk0_offset", "lk1_offset", "trn_pc[5]", "trn_pc[6]"]
 reason = "the entry offset is applied by the top, and the bank bits of trn_pc select the bank before the request arrives"
+
+# views committed for chip integration, refreshed by make views
+[[rebuilt]]
+committed = "views/btb_bank/*.lef"
+built = "build/handoff/btb_bank/*.lef"
+
+[[rebuilt]]
+committed = "views/btb_bank/*.lib"
+built = "build/handoff/btb_bank/*.lib"
+
+[[rebuilt]]
+committed = "views/btb_bank/*.pins.csv"
+built = "build/handoff/btb_bank/*.pins.csv"

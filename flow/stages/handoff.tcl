@@ -1,10 +1,34 @@
 source flow/levels/$::env(LEVEL).tcl
 source flow/stages/open.tcl
 
+set output $::env(OUTPUT)
+file mkdir $output
+
 # netlist and parasitics of the final layout
+# The kit has one set of extraction rules, so one SPEF serves every corner.
 read_libraries [list $flow_corner]
 read_db $build/finish.odb
-file mkdir $build/handoff
-write_verilog $build/handoff/$design.v
+write_verilog $output/$design.v
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/handoff/$design.spef
+write_spef $output/$design.spef
+
+# The GDS is the final DEF merged with the cells' layouts, the partitions'
+# layouts too. A level that holds partitions also gets its own layout alone,
+# with each partition an empty cell that chip assembly fills.
+set lefs $lef_files
+set blocks {}
+if {[info exists block_lef_files]} {
+    lappend lefs {*}$block_lef_files
+    foreach path $block_lef_files {
+        set file [open $path]
+        lappend blocks {*}[regexp -all -inline -line {^MACRO\s+\S+} [read $file]]
+        close $file
+    }
+    set blocks [lmap block $blocks {lindex $block 1}]
+}
+exec python3 flow/stages/gds.py $layer_map $build/final.def $output/$design.gds \
+    --lef {*}$lefs --gds {*}$gds_files >@ stdout 2>@ stderr
+if {[llength $blocks]} {
+    exec python3 flow/stages/gds.py $layer_map $build/final.def $output/${design}_alone.gds \
+        --lef {*}$lefs --gds {*}$gds_files --empty {*}$blocks >@ stdout 2>@ stderr
+}

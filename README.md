@@ -8,7 +8,7 @@ window at a first level in flip-flops (4 cycles round trip) and a second level
 in eight SRAMs (5 cycles). A training port from retire and an AHB-Lite control
 port complete the top level (`meander_btb`).
 
-![Routed top level with its four bank copies](doc/images/meander_btb.png)
+![Assembled layout of the top level with its four bank copies](doc/images/meander_btb_assembled_small.png)
 
 Both levels pass the sign-off command: `signoff run` gives **SIGNOFF PASS**
 for `btb_bank` (27 checks passed) and for `meander_btb` (29 passed,
@@ -119,8 +119,13 @@ command at each level, then the own checks: `make flat-timing`,
 has a `check-bad-*` target that runs it on its bad input in `tests/cases/`.
 These checks and their bad inputs read the sign-off runs' layouts, so they
 are not part of CI.
-`make handoff` collects the hand-off views under `build/handoff/`. `make
-<level>-<stage>` runs part of the flow.
+`make handoff` writes the hand-off views of both levels from their final
+layouts under `build/handoff/<level>/`, with a manifest of each, and reads
+the assembled GDS back with `checks/gds_readback.py` (bad inputs:
+`make check-bad-gds`). `make views` refreshes the committed LEF and Liberty
+views and pin tables under `views/` and the pictures of the assembled
+layout from those built files; `signoff run` compares the committed views
+with the built ones. `make <level>-<stage>` runs part of the flow.
 
 The project needs the installed sign-off command `signoff` and the tools
 named in `tools/README.rst`, which also says which tool runs each step.
@@ -138,5 +143,6 @@ Build products go to `build/`, which may be a link to a cache folder.
 | `tools/` | the tool layer: make include, synthesis script, equivalence |
 | `checks/`, `scripts/` | own checks and CI steps |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions |
+| `views/` | LEF and Liberty views and pin tables of both levels, generated, for chip integration |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | run table, run records and the recorded sign-off figures |
