@@ -706,8 +706,8 @@ line, the training unit, the AHB slave and the east pins.
 
 The region SRAMs block M1 to M4, so they sit at the west end, where the
 band carries only the window and front-end wires, next to the redirect path
-that reads them. They face each other across a pin channel like the bank's
-SRAMs. The responses of the two banks of a pair are selected between that
+that reads them. Both are placed mirrored (FN), side by side, with their
+pins to the east, toward the issue and check units. The responses of the two banks of a pair are selected between that
 pair's pin rows, so that only one set of response wires runs from the east
 pair across the center line.
 
@@ -761,18 +761,24 @@ Power grid and IR drop
 A bank carries its grid up to M6, and its M6 straps are its supply pins.
 The top routes signals on M1 to M7, its M7 straps land on the banks' M6
 pins, and M8 and M9 carry power only. They are fed at bump sites on a 50 um
-pitch for each rail, about 42 sites a rail over the die.
+pitch for each rail, 30 sites a rail over the die.
 
 The drops of the two levels add, so the 3% limit is shared as 1% (6.3 mV)
 inside a bank from its M6 pins and 2% (12.6 mV) in the top from the bump
 sites to the banks' pins and to its own cells. Each SRAM counts 3 mW at its
 full access rate. A bank's SRAMs draw 24 mW and the region SRAMs 6 mW, so
 the SRAMs draw 102 mW in all. This figure is an estimate, because the SRAM
-views are abstract. The standard cells add about 20 mW at full load, an
-estimate until the workload's activity is measured. A bank draws about 45
-mA (24 mW in its SRAMs and about 4.5 mW in its cells), most of it in its
-SRAM row at the die's north or south edge. The block draws about 200 mA,
-about 5 mA a site.
+views are abstract. The standard cells draw 31.0 mW at full load at SS,
+measured with extracted parasitics over the sustained workload's full span
+(*Runs*, run 21): 5.98 mW in each bank and 7.13 mW in the top. A bank thus
+draws about 30 mW, 48 mA, most of it in its SRAM rows at the die's north or
+south edge, and the block about 133 mW, 211 mA, about 3.5 mA a site.
+
+The sign-off command's drop check takes the power of its own workload run
+(*Sign-off power*, below), which counts the SRAMs' Liberty power and 3 mW
+a SRAM on top of it and averages the cells over the whole run. That is
+46.2 mW a bank and 202.7 mW for the block, more than the full-load figure
+above, so the checked drop bounds the full-load drop in total.
 
 Each SRAM row draws 38 mA from a strip 21.6 um high along the die edge, and
 that strip lies under at most one row of bump sites. The kit's M7 to M9
@@ -788,37 +794,46 @@ Threshold voltages and idle power
 ---------------------------------
 
 The idle limit applies at SS, 0.63 V and 100 C, where leakage is largest.
-Full load is about 20 mW of dynamic power (an estimate), so the whole idle
-allowance is about 3 mW. In the kit's SS libraries the median cell leaks
-about 0.15 times as much in RVT and 6.4 times as much in SLVT as in LVT.
-The flip-flop DFFHQNx1, for example, leaks 3.1 nW in RVT, 21.5 nW in LVT and
-137 nW in SLVT. The expected mix of flip-flops and gates is estimated at
-about 10 nW a cell in LVT, so 313,000 cells leak about 3.1 mW.
+In the kit's SS libraries the median cell leaks about 0.15 times as much in
+RVT and 6.4 times as much in SLVT as in LVT. The flip-flop DFFHQNx1, for
+example, leaks 3.1 nW in RVT, 21.5 nW in LVT and 137 nW in SLVT. The plan
+had estimated 20 mW of dynamic power at full load and 3.1 mW of leakage for
+313,000 cells in LVT, which left almost no idle allowance for an all-LVT
+design. RVT is therefore the default for storage (the first-level array,
+the zero-bubble table, queues and counters) and for logic with slack to
+spare. LVT is used where a path needs it, and SLVT only where no other
+flavour meets a path. The final layouts need no SLVT cell.
 
-===========================  =========  ================  ================
-Mix (RVT, LVT, SLVT)         Leakage    Share of full     Share of full
-                                        load at 20 mW     load at 12 mW
-===========================  =========  ================  ================
-0%, 100%, 0%                 3.1 mW     13%               21%
-0%, 68%, 32%                 8.5 mW     30%               41%
-70%, 20%, 10%                2.9 mW     13%               20%
-80%, 15%, 5%                 1.8 mW     8%                13%
-100%, 0%, 0%                 0.45 mW    2%                4%
-===========================  =========  ================  ================
+The measured figures of the final layouts (*Runs*, run 21, standard cells
+only, extracted parasitics, the workload's full and idle spans):
 
-The shares count leakage alone. Idle also holds the clock trunk up to the
-closed gates and the few registers that must run to see a restart. An
-all-LVT design already leaves almost nothing for these, and SLVT at its
-32% limit is far over. RVT is therefore the default for storage (the
-first-level array, the zero-bubble table, queues and counters) and for
-logic with slack to spare. LVT is used where a path needs it, and SLVT only
-on the zero-bubble loop and the few paths that need it. The aim is about
-10% SLVT, which is also about the most that the idle limit affords. Each
-percent of cells moved from RVT to SLVT costs about 0.19 mW, as much as
-moving 7% of the cells from LVT back to RVT saves. A full load nearer 12
-mW would leave no room for 10% SLVT. The ratio is measured from the first
-placed netlist with the sustained workload's activity, and the SLVT share is
-set from that measurement.
+==============================  =========  =========  =========  =========
+Item                            Bank       Top        Whole      Whole
+                                SS         SS         SS         TT
+==============================  =========  =========  =========  =========
+full load                       5.98 mW    7.13 mW    31.05 mW   38.35 mW
+idle                            0.150 mW   1.77 mW    2.37 mW    2.22 mW
+idle to full                    2.5%       24.8%      7.6%       5.8%
+leakage, full span              0.133 mW   0.076 mW   0.61 mW    0.05 mW
+==============================  =========  =========  =========  =========
+
+The whole design counts four banks. The top's own ratio is high because its
+clock trunk and the registers that must see a restart run while the banks
+are stopped. The idle ratio that the limit judges is the whole design's,
+which the own check ``make checks-power`` measures on the final netlists.
+
+Sign-off power
+~~~~~~~~~~~~~~
+
+The sign-off command's power check runs the workload on the final netlist
+at SS with extracted parasitics and averages it over the whole run,
+power-up and idle span included (4,467 ns). Both it and the own check take
+every clock pin's activity from the simulation, so a gated or stopped clock
+counts as it ran. Its figure of 46.2 mW a bank holds 3.70 mW of standard
+cells, 18.50 mW of the SRAMs' own Liberty power and 24.0 mW added as 3 mW
+a SRAM. It is neither the full-load nor the idle power, so the idle ratio
+is taken from the own check's separate spans, and the command's figure
+serves the drop check, which it bounds from above in total.
 
 Size
 ----

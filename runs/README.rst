@@ -29,6 +29,7 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 18    meander_btb  sign-off    +34.2      0           +9.7       0           0          3,315        ``whole_signoff.rst``
 19    both         power       n/a        n/a         n/a        n/a         n/a        n/a          ``idle_power.rst``
 20    both         flat        +19.3      0           +9.7       n/a         n/a        n/a          this table
+21    both         power       n/a        n/a         n/a        n/a         n/a        n/a          ``power_compare.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
