@@ -163,13 +163,16 @@ redirect at B it holds A as issued and B's corrected prediction. When
 neither block of the written entry is taken, the entry with that tag is
 cleared instead. The entry written is the valid entry with the same tag, else
 the lowest-numbered invalid entry, else the entry under a round-robin
-pointer, which then advances by one (0 to 11, reset 0). The write for a
-redirect reported in cycle *r* is seen by windows loaded at edge *r*\ +2
-and later. At most one write is made a cycle.
+pointer, which then advances by one (0 to 11). A core reset and edge F of a
+flush (see "Sweep and flush") return the pointer to 0. The write for a
+redirect reported in cycle *r* is made at edge *r*\ +1 and is seen by
+windows loaded at edge *r*\ +2 and later. At most one write is made a
+cycle.
 
-A window writes nothing when the table is disabled, when a flush or a
-sweep is in progress, or when a region write was made after the window
-looked the table up and before its write.
+A window writes nothing when the table is disabled, when its write is due
+at edge F of a flush or later until the last sweep has ended, while the
+sweep after a core reset runs, or when a region write was made after the
+window looked the table up and before its write.
 
 Training
 --------
@@ -225,19 +228,42 @@ After a core reset and after a flush, each bank writes empty lines into all
 sweep runs, the bank reports no second-level check, ``sts_sweep`` is high
 and ``trn_ready`` is low.
 
-A flush is started by writing 1 to ``FLUSH``. It takes effect at one edge F.
-Every window transferred in cycle F or earlier and not yet reported is
-reported in its due cycle as agreeing, without its bank results. The
-zero-bubble table and all first-level valid bits are cleared, and the
+A flush is started by writing 1 to ``FLUSH``. It takes effect at one rising
+edge F of ``clk``. Every window transferred in cycle F or earlier and not
+reported in cycle F or earlier is reported in its due cycle as agreeing,
+without its bank results. A report in cycle F is made as without a flush.
+At edge F every zero-bubble entry and all first-level valid bits are
+cleared, the table's round-robin pointer returns to 0, and the
 queued and in-flight training is dropped. The sweep of every bank starts,
-and no zero-bubble write, fill or training write-back is made until the last
-sweep has ended. The window stream is not interrupted: the window after the
-last one transferred continues from its T2, as without a flush.
-Edge F follows the completion of the write by the synchronizer's delay.
-A zero-bubble write made in that interval is kept until F clears the table,
-so windows loaded before F can hit it.
-``FLUSH.busy`` is high from the completion of the write until the last sweep
-has ended. A flush written while one is busy is ignored.
+and no zero-bubble write, fill or training write-back is made from edge F
+until the last sweep has ended. The window stream is not interrupted: the
+window after the last one transferred continues from its T2, as without a
+flush.
+
+Zero-bubble writes made before edge F, also those made after the write of
+``FLUSH`` has started, are kept until F clears the table, so windows loaded
+at edge F or earlier can hit them. A replacement made before F advances the
+pointer, and F then returns it to 0. A write due at edge F itself is
+dropped, and a replacement due at F leaves the pointer at 0. After F the
+table is therefore empty with its pointer at 0, whatever writes came
+between the command and F.
+
+Edge F is set by the request synchronizer of the control port. When the
+write's address phase ends three or more ``ahb_clk`` cycles after the
+previous transfer completed, F is the fourth rising edge of ``clk`` after
+the first rising edge of ``ahb_clk`` that follows the address phase. The
+write completes once the acknowledge, registered at the ``clk`` edge before
+F, has crossed back through the AHB side's synchronizer. The rising edge of
+``ahb_clk`` at which the write completes therefore comes more than
+3 x 1.25 - 0.851 = 2.90 ns and at most 4 x 1.25 - 0.851 = 4.15 ns after
+F, which is 3.4 to 4.9 ``clk`` cycles. F always comes before the write
+completes. These counts take each synchronizer to pass a level at the first
+edge that samples it. A synchronizer that resolves late in silicon moves F,
+or the completion, one cycle of its own clock later.
+
+``FLUSH.busy`` is high from edge F until the last sweep has ended, so a read
+after the write completes sees it high. A flush written while one is busy
+is ignored.
 
 Top-level ports
 ---------------
@@ -383,6 +409,9 @@ region write and redirect on one pointer       the redirect reads the old or the
                                                look-up
 flush and windows in flight                    reported as agreeing, in order
 flush and training in flight                   the training is dropped with no write-back
+zero-bubble write or replacement and flush     a write before F stands until F clears
+                                               it, a write due at F is dropped, and F
+                                               returns the pointer to 0
 AHB access during a core reset                 ERROR, never performed
 transfer at the first edge of a reset          accepted and discarded
 access in the first cycle after a reset        taken normally; after a core

@@ -228,15 +228,12 @@ package btb_model_pkg;
       lost = 1'b0;
     endfunction
 
-    // a flush clears the entries and keeps the round-robin pointer
-    function void clear();
+    // a flush clears the entries and returns the round-robin pointer to 0,
+    // as a reset does
+    function void reset();
       for (int i = 0; i < ZBT_ENTRIES; i++)
         entry[i].used = 1'b0;
       index_uncertain = 1'b0;
-    endfunction
-
-    function void reset();
-      clear();
       pointer = 0;
     endfunction
 
@@ -338,22 +335,45 @@ package btb_model_pkg;
         set_certain(i, 1'b1, w);
     endfunction
 
-    // while a flush is under way a write either landed, and the entry holds
-    // it until the flush clears the table, or came after the flush
-    function void write_before_flush(window_t w);
+    // the table as it stands when no flush has taken effect yet
+    function void copy_from(btb_zero_bubble_table t);
+      entry = t.entry;
+      pointer = t.pointer;
+      index_uncertain = t.index_uncertain;
+    endfunction
+
+    // while a flush is under way a write either landed in entry i, where it
+    // stays until the flush clears the table, or came at or after F, which
+    // drops it
+    function void write_before_flush(window_t w, int i);
+      if (i < 0)
+        return;
+      if (!w.a.taken && !w.b.taken) begin
+        if (entry[i].used)
+          set_certain(i, 1'b0, w);
+        return;
+      end
+      entry[i].used = 1'b1;
+      entry[i].tag = w.start;
+      set_certain(i, 1'b1, w);
+      entry[i].present[1] = 1'b0;
+      entry[i].count = 2;
+      index_uncertain = 1'b1;
+    endfunction
+
+    // a write into a table that no flush has cleared; gives the entry
+    function int place(window_t w);
       int i;
       i = find(w.start);
       if (!w.a.taken && !w.b.taken) begin
         if (i >= 0)
           set_certain(i, 1'b0, w);
-        return;
+        return i;
       end
       if (i < 0)
         i = allocate(w.start);
       set_certain(i, 1'b1, w);
-      entry[i].present[1] = 1'b0;
-      entry[i].count = 2;
-      index_uncertain = 1'b1;
+      return i;
     endfunction
 
     // clear every possibility whose taken block names p
@@ -903,6 +923,7 @@ package btb_model_pkg;
   class btb_model;
     btb_bank_model        bank [BANKS];
     btb_zero_bubble_table zbt;
+    btb_zero_bubble_table zbt_before;
     btb_region_table      region;
     longint               low [COUNTERS];
     longint               high [COUNTERS];
@@ -941,6 +962,7 @@ package btb_model_pkg;
 
     bit                   flush_pending;
     int                   flush_first;
+    int                   flush_at;
     int                   loose_until;
     region_write_t        region_writes [$];
     training_log_t        trainings [$];
@@ -954,6 +976,7 @@ package btb_model_pkg;
       for (int b = 0; b < BANKS; b++)
         bank[b] = new(b);
       zbt = new();
+      zbt_before = new();
       region = new();
       cycle = 0;
       judged = 1'b0;
@@ -1071,6 +1094,7 @@ package btb_model_pkg;
       table_write_last = no_write;
       fe_redirect_previous = 1'b0;
       flush_pending = 1'b0;
+      flush_at = -1;
       ctl_predictor = 1'b1;
       ctl_zbt = 1'b1;
       ctl_l2 = 1'b1;
@@ -1137,6 +1161,8 @@ package btb_model_pkg;
     function void flush_begin();
       flush_pending = 1'b1;
       flush_first = cycle;
+      flush_at = -1;
+      zbt_before.copy_from(zbt);
       foreach (flight[i])
         if (!record[flight[i] % RECORDS].squashed)
           record[flight[i] % RECORDS].loose = 1'b1;
@@ -1145,9 +1171,19 @@ package btb_model_pkg;
       count("flush");
     endfunction
 
+    // edge F as the bench follows it. Every window transferred in cycle F
+    // or earlier and reported after cycle F agrees.
+    function void flush_edge(int f);
+      flush_at = f;
+    endfunction
+
+    function bit forced(int r, int x);
+      return flush_at >= 0 && x > flush_at && record[r].cycle <= flush_at;
+    endfunction
+
     function void flush_end();
       flush_pending = 1'b0;
-      zbt.clear();
+      zbt.reset();
       for (int b = 0; b < BANKS; b++)
         bank[b].flush(cycle + 1);
       sweep_end = cycle + L2_SETS;
@@ -1459,13 +1495,6 @@ package btb_model_pkg;
       t = table_write_last;
       if (!t.valid)
         return;
-      // a write made before the flush lands would have moved the
-      // round-robin pointer, which the ports cannot show
-      if (flush_pending && ctl_zbt && (t.table_window[0].a.taken || t.table_window[0].b.taken) &&
-          zbt.find(t.table_window[0].start) < 0 && zbt.valid_count() == ZBT_ENTRIES) begin
-        zbt.lost = 1'b1;
-        zbt.lost_reason = "a replacement while a flush is under way";
-      end
       if (!ctl_zbt || sweeping(t.cycle) || t.cycle <= sweep_end) begin
         count("table_write_blocked");
         return;
@@ -1485,9 +1514,18 @@ package btb_model_pkg;
         zbt.lost_reason = "a table write from a region read that no transfer showed";
         t.chosen = 0;
       end
-      if (flush_pending)
-        zbt.write_before_flush(t.table_window[t.chosen]);
-      else
+      // the entry that a write before F takes follows the table as it was
+      // before the flush, whose pointer F then returns to 0
+      if (flush_pending) begin
+        if (zbt_before.valid_count() == ZBT_ENTRIES && zbt_before.find(t.table_window[t.chosen].start) < 0)
+          count("table_replacement_before_flush");
+        zbt.write_before_flush(t.table_window[t.chosen], zbt_before.place(t.table_window[t.chosen]));
+        if (zbt_before.lost) begin
+          zbt.lost = 1'b1;
+          zbt.lost_reason = zbt_before.lost_reason;
+          zbt_before.lost = 1'b0;
+        end
+      end else
         zbt.write(t.table_window[t.chosen], unsure);
       if (debug)
         $display("model %0d: table write %h a %0d/%0d b %0d/%0d unsure %0d entries %0d pointer %0d", cycle,
@@ -1685,7 +1723,11 @@ package btb_model_pkg;
 
       r7 = find_alive(x - 7);
       if (r7 >= 0) begin
-        if (record[r7].loose) begin
+        if (forced(r7, x)) begin
+          expect_report[1] = definite(r7, 1'b0, 1'b0);
+          bump(CNT_AGREED, 1'b1);
+          count("flush_agrees_second");
+        end else if (record[r7].loose) begin
           expect_report[1] = loose(r7, 1'b1);
           count("loose_on_second");
         end else if (record[r7].predictor) begin
@@ -1707,7 +1749,12 @@ package btb_model_pkg;
 
       r6 = find_alive(x - 6);
       if (r6 >= 0) begin
-        if (record[r6].loose)
+        if (forced(r6, x)) begin
+          expect_report[0] = definite(r6, 1'b0, 1'b0);
+          bump(CNT_AGREED, 1'b1);
+          d = decide(r6);
+          count(record[r6].predictor && d.redirect ? "flush_agrees_instead_of_redirect" : "flush_agrees_first");
+        end else if (record[r6].loose)
           expect_report[0] = loose(r6, 1'b0);
         else if (!record[r6].predictor) begin
           expect_report[0] = definite(r6, 1'b0, 1'b0);

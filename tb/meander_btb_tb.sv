@@ -15,6 +15,8 @@ module meander_btb_tb;
   localparam int ERROR = 1;
   localparam int ABORTED = 2;
 
+  localparam realtime AHB_HALF_NS = 0.625;
+
   // ports
 
   bit           clk;
@@ -133,7 +135,7 @@ module meander_btb_tb;
     ahb_clk = 1'b0;
     #0.314;
     forever begin
-      #0.625;
+      #(AHB_HALF_NS);
       ahb_clk = ~ahb_clk;
     end
   end
@@ -221,6 +223,18 @@ module meander_btb_tb;
   int flush_low_last;
   int ready_due;
 
+  // port history for the flush edge checks, by cycle
+  localparam int HISTORY = 256;
+
+  realtime clk_edge_ns [HISTORY];
+  bit      history_valid [HISTORY];
+  bit      history_hit [HISTORY];
+  bit      history_redirect [HISTORY];
+
+  always @(posedge clk)
+    if (model != null)
+      clk_edge_ns[model.cycle % HISTORY] = $realtime;
+
   always @(negedge clk) begin
     observed_t o;
     bit        fire;
@@ -266,6 +280,9 @@ module meander_btb_tb;
                model.cycle, o.win_valid, o.win_id, o.win_pc, o.win_a_end, o.win_mid_pc, o.win_b_end, o.win_next_pc,
                o.win_zbt_hit, o.chk_valid[0], o.chk_id[0], o.chk_redirect[0], o.chk_block[0], o.chk_valid[1],
                o.chk_id[1], o.chk_redirect[1], o.chk_block[1]);
+    history_valid[model.cycle % HISTORY] = o.win_valid;
+    history_hit[model.cycle % HISTORY] = o.win_valid && o.win_zbt_hit;
+    history_redirect[model.cycle % HISTORY] = (o.chk_valid[0] && o.chk_redirect[0]) || (o.chk_valid[1] && o.chk_redirect[1]);
     if (judge && model.judged) begin
       if (o.win_valid) begin
         transfer_cycle[o.win_id] = model.cycle;
@@ -311,6 +328,8 @@ module meander_btb_tb;
   typedef enum int {AHB_IDLE, AHB_DATA, AHB_ERROR_SECOND} ahb_state_t;
 
   ahb_state_t  ahb_state;
+  realtime     ahb_address_ns;
+  realtime     ahb_complete_ns;
   bit          ahb_random;
   bit          ahb_judge;
   bit          ahb_request;
@@ -335,7 +354,10 @@ module meander_btb_tb;
     ahb_haddr = '0;
   endtask
 
+  // the master drives at the falling edge, so the edge that ends a phase
+  // comes half a period later
   task automatic ahb_complete(int resp);
+    ahb_complete_ns = $realtime + AHB_HALF_NS;
     ahb_resp = resp;
     ahb_rdata = ahb_hrdata;
     ahb_state = AHB_IDLE;
@@ -369,6 +391,7 @@ module meander_btb_tb;
             ahb_hsize = ahb_req_size;
             ahb_haddr = ahb_req_address;
             ahb_state = AHB_DATA;
+            ahb_address_ns = $realtime + AHB_HALF_NS;
             ahb_waits = 0;
           end else
             ahb_drive_idle();
@@ -664,22 +687,92 @@ module meander_btb_tb;
   endtask
 
   // flush by the control port; F lies between the two model calls
+
+  int      flush_edge;
+  bit      flush_steady;
+  realtime flush_gap_min;
+  realtime flush_gap_max;
+  int      flush_offsets [int];
+
+  // Edge F is the fourth rising edge of clk after the rising edge of
+  // ahb_clk that follows the address phase. A clk edge at the same instant
+  // as that ahb_clk edge leaves F open by one cycle, and F is then not
+  // given to the model.
+  task automatic follow_flush_edge();
+    realtime request_ns;
+    flush_edge = -1;
+    wait (ahb_state == AHB_DATA);
+    @(posedge ahb_clk);
+    @(posedge ahb_clk);
+    request_ns = $realtime;
+    if (clk_edge_ns[model.cycle % HISTORY] == request_ns)
+      return;
+    @(posedge clk);
+    if ($realtime == request_ns)
+      return;
+    repeat (2) @(posedge clk);
+    flush_edge = model.cycle + 1;
+    model.flush_edge(flush_edge);
+  endtask
+
+  // F against the completion of the write and against the windows that
+  // hit the table around it. A window loaded at edge t looked the table up
+  // in cycle t - 1, so a hit shows that t <= F. In a stream that hits on
+  // every window the first miss is loaded at edge F + 1.
+  task automatic check_flush_edge();
+    realtime gap;
+    int      first_miss;
+    if (flush_edge < 0)
+      return;
+    gap = ahb_complete_ns - clk_edge_ns[flush_edge % HISTORY];
+    if (gap < flush_gap_min)
+      flush_gap_min = gap;
+    if (gap > flush_gap_max)
+      flush_gap_max = gap;
+    if (gap <= 6.0 * AHB_HALF_NS - period_ns || gap > 8.0 * AHB_HALF_NS - period_ns + 0.001)
+      fail($sformatf("flush edge F at %0.3f ns, %0.3f ns before the write completes", clk_edge_ns[flush_edge % HISTORY], gap));
+    first_miss = -1;
+    for (int t = flush_edge - 12; t < model.cycle; t++)
+      if (history_valid[t % HISTORY] && history_valid[(t - 1) % HISTORY]) begin
+        if (history_hit[t % HISTORY] && t > flush_edge)
+          fail($sformatf("window transferred in cycle %0d hit the table after flush edge F at %0d", t, flush_edge));
+        if (!history_hit[t % HISTORY] && first_miss < 0)
+          first_miss = t;
+      end
+    if (flush_steady && first_miss != flush_edge + 1)
+      fail($sformatf("first window to miss the table after a flush in cycle %0d, flush edge F at %0d", first_miss, flush_edge));
+    // offset of F from each zero-bubble write, made at the edge after its
+    // redirect is reported
+    for (int r = flush_edge - 8; r < flush_edge; r++)
+      if (history_redirect[r % HISTORY])
+        flush_offsets[flush_edge - (r + 1)] = flush_offsets.exists(flush_edge - (r + 1)) ? flush_offsets[flush_edge - (r + 1)] + 1 : 1;
+    if (trace)
+      $display("trace flush edge %0d, %0.3f ns before the write completes, first miss %0d", flush_edge, gap, first_miss);
+  endtask
+
   task automatic flush(output int completed);
     int resp;
-    // a table that may replace an entry stops the stream first, so that
-    // no replacement races the flush
-    if (model.zbt.valid_count() > ZBT_ENTRIES - 4) begin
-      stim_fe_ready = 1'b0;
-      tick(10);
-    end
+    bit exact;
+    // the acknowledge of the last access is low again before the write
+    // starts, so that its request rises after the address phase
+    while ($realtime < ahb_complete_ns + 8.0 * AHB_HALF_NS)
+      tick();
+    exact = !model.in_reset && model.cycle > model.sweep_end + 4;
+    flush_edge = -1;
     model.flush_begin();
-    ahb_write(A_FLUSH, 32'd1, resp);
+    fork
+      ahb_write(A_FLUSH, 32'd1, resp);
+      if (exact)
+        follow_flush_edge();
+    join
     model.flush_end();
     completed = model.cycle;
     if (trace)
       $display("trace flush from %0d to %0d", model.flush_first, model.cycle);
     if (resp != OKAY)
       fail($sformatf("write of FLUSH ended with response %0d", resp));
+    else
+      check_flush_edge();
     flush_low_first = model.cycle + 3;
     flush_low_last = model.flush_first + L2_SETS - 2;
     model.loose_until = model.cycle;
@@ -1073,6 +1166,34 @@ module meander_btb_tb;
       check_counters();
       change_program(5);
     end
+    // sequential windows from a front-end redirect near the end of an
+    // empty region run across 4 KB and 16 KB boundaries, where the next
+    // start and the redirect target differ in every bit of the block
+    // address up to VA[15]
+    quiesce();
+    for (int k = 0; k < 12; k++) begin
+      pc_t edge_pc;
+      edge_pc = place({10'h0e3, 8'(pick(0, 255)), 14'(pick(0, 16383)), 2'(k)}, 512 - k / 2 - 1, pick(0, 7));
+      if (k >= 8)
+        edge_pc[9:0] = 10'h3f8 | 10'(k);
+      redirect_to(edge_pc);
+      run(10);
+    end
+
+    // a jump from a front-end redirect target into a region whose upper
+    // bits are all different, followed by sequential windows there
+    for (int k = 0; k < 4; k++) begin
+      bit [33:0] far;
+      pc_t       from;
+      pc_t       to;
+      far = {10'h0e3, 8'(pick(0, 255)), 16'(pick(0, 65535))};
+      from = place(far, pick(0, 511), 0);
+      to = place(~far, pick(0, 500), pick(0, 7));
+      train_one(with_offset(from, 7), to, 2'd0);
+      visit(from, 20);
+      visit(from, 20);
+    end
+    quiesce();
     require("squashed_by_front_end", 50);
     require("squashed_by_redirect", 20);
     require("corrected_window_same_cycle");
@@ -1266,6 +1387,18 @@ module meander_btb_tb;
     run(30);
     train_one(with_offset(l, 4), with_offset(l, 2), 2'd0);
     visit(with_offset(l, 2), 60);
+
+    // a training to each bank once every bank clock has stopped, so that
+    // only the request at the head of the queue opens the bank's gate
+    for (int b = 0; b < BANKS; b++) begin
+      branch_t t;
+      t = spare_branch(b);
+      quiesce();
+      tick(40);
+      send_training(training_request(t.pc, t.target, t.kind, 2'd0, 4'd0));
+      settle();
+      visit(with_offset(t.pc, 0), 20);
+    end
     check_counters();
     require("train_update", 20);
     require("train_remove", 3);
@@ -1354,9 +1487,77 @@ module meander_btb_tb;
       wait_sweep();
       visit_lines(lines);
     end
+    flush_edge_sweep();
+    flush_replacements();
     quiesce();
     require("flush", 9);
     require("loose_agree_second");
+  endtask
+
+  // a ring of windows: block A of each window falls through, and block B
+  // jumps at offset 7 to the next window's start
+  task automatic ring_program(int windows);
+    new_program(1);
+    for (int i = 0; i < windows; i++)
+      code.entries.push_back(fresh_block(-1));
+    foreach (code.entries[i]) begin
+      code.use_block(next_block(code.entries[i]));
+      code.add(with_offset(next_block(code.entries[i]), 7), code.entries[(i + 1) % windows], 3'd1);
+    end
+  endtask
+
+  // edge F against a ring that fills the table and then hits it on every
+  // window, with the write of FLUSH started in each cycle of a span
+  task automatic flush_edge_sweep();
+    int done;
+    ring_program(ZBT_ENTRIES);
+    for (int k = 0; k < 12; k++) begin
+      quiesce();
+      wait_sweep();
+      train_program();
+      redirect_to(code.entries[0]);
+      run(150);
+      flush_steady = 1'b1;
+      fork
+        run(40);
+        begin
+          tick(k);
+          flush(done);
+        end
+      join
+      flush_steady = 1'b0;
+    end
+    quiesce();
+    $display("flush edge F lies %0.3f to %0.3f ns before the write completes", flush_gap_min, flush_gap_max);
+  endtask
+
+  // a ring longer than the table misses on every window, so each window
+  // is redirected and replaces an entry; the flush lands at every offset
+  // from such a write, before, at and after it
+  task automatic flush_replacements();
+    int done;
+    ring_program(ZBT_ENTRIES + 4);
+    for (int k = 0; k < 24; k++) begin
+      quiesce();
+      wait_sweep();
+      train_program();
+      redirect_to(code.entries[0]);
+      run(120 + k % 3);
+      fork
+        run(40);
+        begin
+          tick(k % 8);
+          flush(done);
+        end
+      join
+    end
+    quiesce();
+    wait_sweep();
+    for (int d = 0; d <= 3; d++)
+      if (!flush_offsets.exists(d))
+        fail($sformatf("no flush edge F %0d cycles after a zero-bubble write", d));
+    require("table_replacement_before_flush", 3);
+    require("flush_agrees_instead_of_redirect", 3);
   endtask
 
   // region table: rewrites, the hot region, and a rewrite against a redirect
@@ -1969,9 +2170,103 @@ module meander_btb_tb;
       for (int r = 0; r < 4; r++)
         visit(code.entries[code.entries.size() - 20 + 5 * r], 16);
     end
+    test_rows();
     quiesce();
     check_counters();
     require("fill_round_robin", 50);
+  endtask
+
+  // every first-level row of every bank: four self-loop lines fill the
+  // four ways of each set, and each is invalidated by a training of its own
+  // branch and filled again while its loop hits the table and reads the set
+  // in every cycle, so the write lands next to a read of the same row. Two
+  // more lines then replace ways by each set's round-robin pointer.
+  localparam int ROW_LINES = 6;
+  localparam int ROW_GROUP = 10;
+
+  function automatic branch_t self_loop(pc_t pc);
+    branch_t b;
+    b.pc = with_offset(pc, 7);
+    b.target = with_offset(pc, 0);
+    b.kind = 3'd1;
+    return b;
+  endfunction
+
+  task automatic test_rows();
+    pc_t     lines [BANKS][L1_SETS][ROW_LINES];
+    pc_t     order [$];
+    branch_t list [$];
+    int      done;
+
+    // half of the regions have target VA[38] clear, which the other
+    // programs' regions never have
+    new_program(4);
+    code.regions[0][24] = 1'b0;
+    code.regions[1][24] = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < L1_SETS; s++)
+        for (int k = 0; k < ROW_LINES; k++) begin
+          pc_t x;
+          do begin
+            x = code.free_block(b);
+            x[9:5] = s[4:0];
+          end while (code.block_used(x));
+          code.use_block(x);
+          lines[b][s][k] = with_offset(x, 0);
+        end
+    quiesce();
+    flush(done);
+    quiesce();
+    wait_sweep();
+
+    list.delete();
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < L1_SETS; s++)
+        for (int k = 0; k < 4; k++)
+          list.push_back(self_loop(lines[b][s][k]));
+    train_branches(list);
+
+    for (int k = 0; k < 4; k++) begin
+      order.delete();
+      for (int b = 0; b < BANKS; b++)
+        for (int s = 0; s < L1_SETS; s++)
+          order.push_back(lines[b][s][k]);
+      for (int g = 0; g < order.size(); g += ROW_GROUP) begin
+        for (int i = g; i < g + ROW_GROUP && i < order.size(); i++) begin
+          redirect_to(order[i]);
+          run(14);
+        end
+        list.delete();
+        for (int i = g; i < g + ROW_GROUP && i < order.size(); i++)
+          list.push_back(self_loop(order[i]));
+        train_branches(list);
+        for (int i = g; i < g + ROW_GROUP && i < order.size(); i++) begin
+          redirect_to(order[i]);
+          run(14);
+        end
+      end
+    end
+
+    list.delete();
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < L1_SETS; s++)
+        for (int k = 4; k < ROW_LINES; k++)
+          list.push_back(self_loop(lines[b][s][k]));
+    train_branches(list);
+    for (int k = 4; k < ROW_LINES; k++)
+      for (int b = 0; b < BANKS; b++)
+        for (int s = 0; s < L1_SETS; s++) begin
+          redirect_to(lines[b][s][k]);
+          run(14);
+        end
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < L1_SETS; s++)
+        for (int k = 0; k < ROW_LINES; k++) begin
+          redirect_to(lines[b][s][k]);
+          run(12);
+        end
+    quiesce();
+    require("fill_round_robin", 2 * BANKS * L1_SETS);
   endtask
 
   // a full table whose entries all name one region pointer, then a rewrite
@@ -2088,6 +2383,12 @@ module meander_btb_tb;
     ahb_rst_n = 1'b1;
     flush_low_first = 1;
     flush_low_last = 0;
+    flush_edge = -1;
+    flush_steady = 1'b0;
+    flush_gap_min = 1000.0;
+    flush_gap_max = 0.0;
+    ahb_address_ns = 0.0;
+    ahb_complete_ns = 0.0;
     ready_due = 1 << 30;
     last_accept = -1000;
     counting = 1'b0;

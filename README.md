@@ -50,7 +50,7 @@ layouts, unless a row says otherwise.
 | channel between banks | at most 12 um | 11.976 um | same |
 | scan chains | 16 a bank, 17 at the top | 16 (9,870 flip-flops), 17 (44,101) | own check `make scan-shift` |
 | control outputs unknown after reset | 0 | 0 at both levels | own check `make reset-x` |
-| mutants caught, all and control | 85% and 70% | bank 29 of 30 and 20 of 20, top 26 of 30 and 18 of 20 | sign-off mutants check, default draw |
+| mutants caught, all and control | 85% and 70% | bank 30 of 30 and 20 of 20, top 27 of 30 and 19 of 20 | sign-off mutants check, default draw |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off coverage check |
 | router violations, DRC, LVS | 0 | 0, pass, pass at both levels | sign-off routing, drc and lvs checks |
 | cells | 70,000 a bank, 33,000 top (estimate) | 22,315 a bank, 15,139 top | sign-off size check |
@@ -81,18 +81,19 @@ Open:
 
 Known weaknesses of the verification:
 
-* Mutants at the top still survive in the first-level row clock gate of
-  one bank (an inverted gate clock) and in one bank's round-robin
-  pointer, because the workload seldom runs the zero-bubble ring back to
-  back; a bit of one event counter survives because no short test counts
-  to 2^27. A second draw (`--seed 3`) catches only 23 of 30 at the top,
-  below the bar. Three survivors cannot be seen at the ports: extra clock
-  pulses of an idle bank, a first-level write in the cycle whose flush
-  clears its valid bit, and the cycle of the flush edge F, which the
-  interface does not fix.
-* The bench stops the window stream before a flush when the zero-bubble
-  table is nearly full, since a replacement racing a flush moves the
-  round-robin pointer where the ports cannot show it.
+* Most surviving mutants change nothing the ports can show: extra clock
+  pulses of an idle bank from the bank clock gates' enables and hold
+  counter, a first-level write in the cycle of a flush, whose valid bit
+  the flush clears anyway, the order of the sweep's set writes, registers
+  loaded without a write, and the type field of a line, which no check
+  reads. The inverted clock of one first-level row clock gate survives
+  because its row is never replaced while the evicted line is read in the
+  cycle before the write. A bit of one event counter survives because no
+  run counts to 2^27, and the drop of a zero-bubble write after a region
+  write in its window's look-up cycle survives because the interface
+  leaves the cycle of a region write open. The sign-off command does not
+  let the bench reach inside the design, so none of these is checked by
+  an assertion on internal signals.
 * The scan shift and reset simulations run without cell delays, so the
   lockup latches' half period is left to static timing, and the scan check
   takes each chain's expected length from the same netlist it simulates.
