@@ -35,7 +35,7 @@ check-bad-flat-timing:
 	log=$(flat_bad_reports)/func_SS.log; \
 	if ( $(call flat_session,func,SS,$(FLAT_BANK),$(FLAT_TOP),$(flat_bad_reports),SDC=tests/cases/flat_timing_bad.sdc) ) \
 		> /dev/null; then echo "flat_timing passed tests/cases/flat_timing_bad.sdc"; exit 1; fi; \
-	for item in setup/func/SS hold/func/SS unconstrained/func/SS; do \
+	for item in setup/func/SS hold/func/SS unconstrained/func/SS inside/setup/u_bank0 inside/hold/u_bank0; do \
 		grep "^FAIL $$item " $$log | grep -qv "cannot evaluate" \
 			|| { echo "flat_timing did not fail $$item on tests/cases/flat_timing_bad.sdc"; tail -n 20 $$log; exit 1; }; \
 	done; \
@@ -48,3 +48,57 @@ check-bad-flat-timing:
 	echo "flat_timing fails on tests/cases/flat_timing_unextracted as it must"
 
 .PHONY: flat-timing check-bad-flat-timing
+
+# timing classes and partition budgets
+# Both read the same layout outputs as flat timing. The classes are listed
+# flat and in each level's own session, setup at SS and hold at FF.
+TIMING_CLASSES ?= runs/timing_classes.rst
+PARTITION_BUDGETS ?= doc/partition_budgets.rst
+report_corners := SS FF
+
+# $(call level_session,SCRIPT,LEVEL,OUT,MODE,CORNER,REPORTS)
+level_session = $(call check,$(1),$(2),$(3),$(6)/$(2)_$(4)_$(5).log,LEVEL=$(2) LEVEL_OUT=$(3) \
+	MODE=$(4) CORNER=$(5) REPORTS=$(6))
+
+timing-classes:
+	@for corner in $(report_corners); do \
+		( $(call check,timing_classes,flat,$(FLAT_TOP),$(FLAT_REPORTS)/classes_func_$${corner}.log,MODE=func \
+			CORNER=$${corner} BANK_OUT=$(FLAT_BANK) TOP_OUT=$(FLAT_TOP) REPORTS=$(FLAT_REPORTS)) ) || exit 1; \
+		( $(call level_session,timing_classes,btb_bank,$(FLAT_BANK),func,$${corner},$(FLAT_REPORTS)) ) || exit 1; \
+		( $(call level_session,timing_classes,meander_btb,$(FLAT_TOP),func,$${corner},$(FLAT_REPORTS)) ) || exit 1; \
+	done
+	python3 checks/timing_classes.py --runs "$(FLAT_BANK) and $(FLAT_TOP)" --out $(TIMING_CLASSES) \
+		$(foreach corner,$(report_corners),$(FLAT_REPORTS)/func_$(corner).classes.tsv \
+		$(FLAT_REPORTS)/btb_bank_func_$(corner).classes.tsv $(FLAT_REPORTS)/meander_btb_func_$(corner).classes.tsv)
+
+# The budgets are read from the bank's constraints as the timer holds them,
+# and the shares from the flat run in mode func.
+partition-budgets:
+	@for mode in func shift; do \
+		( $(call level_session,write_constraints,btb_bank,$(FLAT_BANK),$${mode},SS,$(FLAT_REPORTS)) ) || exit 1; \
+	done; \
+	for corner in $(report_corners); do \
+		( $(call check,partition_paths,flat,$(FLAT_TOP),$(FLAT_REPORTS)/ports_func_$${corner}.log,MODE=func \
+			CORNER=$${corner} BANK_OUT=$(FLAT_BANK) TOP_OUT=$(FLAT_TOP) REPORTS=$(FLAT_REPORTS)) ) || exit 1; \
+	done
+	python3 checks/partition_budgets.py --runs "$(FLAT_BANK) and $(FLAT_TOP)" \
+		--func-sdc $(FLAT_REPORTS)/btb_bank_func_SS.sdc --shift-sdc $(FLAT_REPORTS)/btb_bank_shift_SS.sdc \
+		--setup $(FLAT_REPORTS)/func_SS.ports.tsv --hold $(FLAT_REPORTS)/func_FF.ports.tsv --out $(PARTITION_BUDGETS)
+
+.PHONY: timing-classes partition-budgets
+
+# Both reports stop on a top whose layout folder lacks its parasitics.
+check-bad-timing-reports:
+	@mkdir -p $(flat_bad_reports); \
+	for target in timing-classes partition-budgets; do \
+		if $(MAKE) -s $$target FLAT_TOP=tests/cases/flat_timing_unextracted FLAT_REPORTS=$(flat_bad_reports) \
+			TIMING_CLASSES=$(flat_bad_reports)/timing_classes.rst PARTITION_BUDGETS=$(flat_bad_reports)/partition_budgets.rst \
+			> $(flat_bad_reports)/$$target.log 2>&1; then \
+			echo "$$target passed tests/cases/flat_timing_unextracted"; exit 1; fi; \
+		grep -q "^FAIL inputs .*parasitics/.*spef" $(flat_bad_reports)/$$target.log \
+			|| { echo "$$target did not fail inputs on tests/cases/flat_timing_unextracted"; \
+			tail -n 20 $(flat_bad_reports)/$$target.log; exit 1; }; \
+		echo "$$target fails on tests/cases/flat_timing_unextracted as it must"; \
+	done
+
+.PHONY: check-bad-timing-reports

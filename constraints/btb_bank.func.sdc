@@ -28,9 +28,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 596 $inputs
-set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 596 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# least delays of the top
+# Each group's minimum is the least delay that the top gave it in flat
+# timing at FF, over all four copies, less the larger of 20% and 10 ps, so
+# that hold repair puts no buffers on paths that the top already delays.
+set lookups [get_ports {lk0_* lk1_*}]
+set training [get_ports {trn_valid trn_op* trn_pc* trn_type* trn_region* trn_target_lo*}]
+set control [get_ports {ctl_*}]
+set reset [get_ports rst_n]
+set_input_delay {*}$outside -min 20 $lookups
+set_input_delay {*}$outside -min 10 $training
+set_input_delay {*}$outside -min 15 $control
+set_input_delay {*}$outside -min 15 $reset
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -min 20 [get_ports {rsp0_* rsp1_*}]
+set_output_delay {*}$outside -min 25 [get_ports {trn_done sts_sweep}]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # scan outputs
 # Each chain leaves through a lockup latch that opens on the falling edge.

@@ -345,8 +345,11 @@ After a core reset and after a flush each bank writes empty lines into all
 sweep has the first claim on the SRAM cycle. While it runs the bank reports
 no second-level check, ``sts_sweep`` is high and ``trn_ready`` is low.
 
-A flush clears the zero-bubble table and all first-level valid bits, drops
-queued and in-flight training, and starts the sweep in every bank. No
+A flush clears the zero-bubble table and all first-level valid bits,
+returns the table's round-robin pointer to 0, drops queued and in-flight
+training, and starts the sweep in every bank. The pointer is reset so that
+the table after the flush does not depend on replacements made between the
+command and the edge at which the flush acts, which the ports cannot show. No
 zero-bubble write, fill or training write-back is made until the last sweep
 has ended, and ``FLUSH.busy`` covers that span. Windows in flight at the
 flush are reported as agreeing without their bank results, and the window
@@ -592,29 +595,51 @@ and the bank's side the rest, so 596 ps lie outside the bank and 255 ps
 inside it. The top's side holds its register, the fan-out or response
 selection and up to about 200 um of wire. The bank's side holds only the
 pin wire and its register. The delays count from the mean arrival of the
-clock at the bank's registers, and minimum delays are 0.
+clock at the bank's registers.
 
-=================  ==========================================  ===  ==================
-Group              Ports                                       Dir  Delay at the bank
-=================  ==========================================  ===  ==================
-lookups            ``lk0_valid``, ``lk0_block``,               in   input 596 ps
+=================  ==========================================  ===  ==================  ===========
+Group              Ports                                       Dir  Delay at the bank   Minimum
+=================  ==========================================  ===  ==================  ===========
+lookups            ``lk0_valid``, ``lk0_block``,               in   input 596 ps        20 ps
                    ``lk0_offset``, and the same for ``lk1_``
-training           ``trn_valid``, ``trn_op``, ``trn_pc``,      in   input 596 ps
+training           ``trn_valid``, ``trn_op``, ``trn_pc``,      in   input 596 ps        10 ps
                    ``trn_type``, ``trn_region``,
                    ``trn_target_lo``
-training done      ``trn_done``                                out  output 596 ps
-responses          ``rsp0_l1_hit``, ``rsp0_l1_line``,          out  output 596 ps
+training done      ``trn_done``                                out  output 596 ps       25 ps
+responses          ``rsp0_l1_hit``, ``rsp0_l1_line``,          out  output 596 ps       20 ps
                    ``rsp0_l2_checked``, ``rsp0_l2_hit``,
                    ``rsp0_l2_line``, and the same for
                    ``rsp1_``
-control            ``ctl_flush``, ``ctl_l2_enable``            in   input 596 ps
-status             ``sts_sweep``                               out  output 596 ps
-reset              ``rst_n``                                   in   input 596 ps
-scan enable        ``scan_en``                                 in   input 5 ns in ``shift``
-scan in            ``scan_in``                                 in   input 7 ns in ``shift``
-scan out           ``scan_out``                                out  output 4 ns in ``shift``
-clock              ``clk``                                     in   gated ``clk`` from the top
-=================  ==========================================  ===  ==================
+control            ``ctl_flush``, ``ctl_l2_enable``            in   input 596 ps        15 ps
+status             ``sts_sweep``                               out  output 596 ps       25 ps
+reset              ``rst_n``                                   in   input 596 ps        15 ps
+scan enable        ``scan_en``                                 in   input 5 ns in       0
+                                                                    ``shift``
+scan in            ``scan_in``                                 in   input 7 ns in       0
+                                                                    ``shift``
+scan out           ``scan_out``                                out  output 4 ns in      0
+                                                                    ``shift``
+clock              ``clk``                                     in   gated ``clk`` from
+                                                                    the top
+=================  ==========================================  ===  ==================  ===========
+
+Each minimum delay is the least delay that the top gives the group in flat
+timing at FF, over all four copies, less the larger of 20% of it and 10
+ps, rounded down to 5 ps. The top's register, wire and selection give from
+21 ps (training) to 36 ps (status) there. The bank's own analysis starts
+its inputs at the early clock arrival of its reference register, which
+puts them about 12 ps earlier than the flat run does at FF. The margin
+covers a top rebuilt against new bank views and the few picoseconds by
+which hold reads worse flat than in the bank alone. The functional ports
+have the same minimums in mode ``shift``, because their paths are the same
+there and flat timing gives the same least delays. Nothing in the top's
+own analysis keeps an output's minimum, since the top holds its capture
+registers against the bank's timing view. A top rebuilt against these
+views gave 18 ps behind ``sts_sweep`` and 20.6 ps behind the responses, so
+flat timing is the check of those paths. The scan ports keep a minimum of
+0, since their hold was not derived from the flat run. The generated table
+*Bank partition budgets* gives each copy's shares of the cycle in the flat
+run.
 
 The scan budgets follow from the lockup latch at the end of each bank
 chain, which launches on the falling edge at 5 ns. The output delay of 4 ns
@@ -670,8 +695,8 @@ came from the plan's estimate of 70,000 cells. The first synthesis gave
 Item                                                   Area
 =====================================================  ==================
 22,340 cells after scan, synthesized                   4,499 um2
-after taps, hold buffers, clock tree and repair        6,247 um2
-eight SRAMs of 16.72 x 21.6 um                         2,752 um2
+after taps, hold buffers, clock tree and repair        6,110 um2
+eight SRAMs of 16.72 x 21.6 um                         2,889 um2
 placed area, final                                     8,999 um2
 outline, 143.424 x 99.9 um core                        14,328 um2 (62.8%)
 =====================================================  ==================
@@ -711,10 +736,11 @@ pins to the east, toward the issue and check units. The responses of the two ban
 pair's pin rows, so that only one set of response wires runs from the east
 pair across the center line.
 
-The top's 33,000 cells take about 5,120 um2 with the same 15% growth, and
-the region SRAMs 750 um2, so the band's 18,200 um2 is about 32% full. The
-remaining room is for the crossbar's repeaters and for the hold buffers of
-the short paths to the west pair.
+The top's 15,497 cells (first synthesis) take 3,245 um2 in the final
+layout, after scan, the clock tree and repair, and the region SRAMs 750 um2,
+so the band's 15,116 um2 is about 27% full (*Meander-BTB floorplan*, "Top
+band"). The remaining room holds the crossbar's repeaters and the hold
+buffers of the short paths to the west pair.
 
 Crossbar wires
 ~~~~~~~~~~~~~~

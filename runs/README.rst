@@ -30,6 +30,19 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 19    both         power       n/a        n/a         n/a        n/a         n/a        n/a          ``idle_power.rst``
 20    both         flat        +19.3      0           +9.7       n/a         n/a        n/a          this table
 21    both         power       n/a        n/a         n/a        n/a         n/a        n/a          ``power_compare.rst``
+22    btb_bank     sign-off    +3.8       0           +4.1       n/a         n/a        n/a          ``bank_min_delays.rst``
+23    meander_btb  sign-off    +38.5      0           +5.9       n/a         n/a        n/a          ``bank_min_delays.rst``
+24    both         flat        +19.3      0           +6.3       n/a         n/a        n/a          ``bank_min_delays.rst``
+25    btb_bank     sign-off    n/a        n/a         -7.9       n/a         n/a        n/a          ``bank_min_delays.rst``
+26    btb_bank     sign-off    +7.9       0           +7.1       n/a         n/a        n/a          ``bank_min_delays.rst``
+27    meander_btb  sign-off    +28.9      0           +8.9       n/a         n/a        n/a          ``bank_min_delays.rst``
+28    both         flat        +11.2      0           +8.5       n/a         n/a        n/a          ``bank_min_delays.rst``
+29    btb_bank     sign-off    +8.2       0           +12.9      n/a         n/a        n/a          ``bank_min_delays.rst``
+30    meander_btb  sign-off    +36.4      0           +7.3       n/a         n/a        n/a          ``bank_min_delays.rst``
+31    both         flat        -8.6       n/a         -12.1      n/a         n/a        n/a          ``bank_min_delays.rst``
+32    btb_bank     sign-off    +7.9       0           +7.1       n/a         n/a        n/a          ``bank_min_delays.rst``
+33    meander_btb  sign-off    +28.9      0           +8.9       n/a         n/a        n/a          ``bank_min_delays.rst``
+34    both         flat        +11.2      0           +8.5       n/a         n/a        n/a          ``bank_min_delays.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -55,3 +68,14 @@ power was missing. Run 19 is the own power check on the final netlists:
 the own flat timing check on the layouts of runs 15 and 18, in both modes
 at SS and FF; its hold figure is at FF, where the worst end is a top
 register's scan input, and setup is worst inside ``u_bank3``.
+
+Runs 22 to 34 are the sign-off command's slack, electrical and clocks
+checks (for the bank also sdc) and the own flat timing check, not whole
+runs. Runs 22 to 24 read the layouts of the main line before the bank's
+minimum delays, runs 26 to 28 and 32 to 34 the same layouts built twice
+with them, and runs 29 to 31 a build with lower output minimums that failed
+flat timing on the top's ports. The bank's hold figure of runs 26 and 32 is
+in mode ``shift`` at SS. In mode ``func`` it is +9.5 ps at FF. The flat
+figures of runs 28 and 34 are +11.2 ps of setup inside ``u_bank0`` at SS
+and +8.5 ps of hold at a top scan input at FF, and hold inside each copy is
++12.8 ps at FF.

@@ -25,14 +25,15 @@ ci-early-%: build/%/place.def
 # Every level is rebuilt from a clean checkout to its GDS and hand-off
 # views, and the command then judges each level, the bank first, since the
 # top needs its verdict. The own checks read the runs' outputs, so they run
-# whatever the verdicts. SIGNOFF_FLAGS takes --release and --record.
+# whatever the verdicts, and the timing classes and partition budgets are
+# written again from them. SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_FLAGS ?=
 
 signoff: finish abstract handoff
 	@status=0; \
 	signoff run signoff/btb_bank.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/meander_btb.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k flat-timing scan-shift reset-x checks-power || status=1; \
+	$(MAKE) -k flat-timing scan-shift reset-x checks-power timing-classes partition-budgets || status=1; \
 	exit $$status
 
 .PHONY: ci ci-lock signoff

@@ -14,12 +14,81 @@ sdc = ["constraints/btb_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/btb_bank.shift.sdc"]
 
-# partition budget: the top's side of each port path is 70% of the cycle
+# partition budget: the top's side of each port path is 70% of the cycle.
+# The minimum of each group is the least delay of the top in flat timing at
+# FF less a margin, as the specification's bank port budget derives it.
+[[timing.port]]
+name = ["lk0_*", "lk1_*"]
+modes = ["func"]
+input_ns = [0.020, 0.596]
+
+[[timing.port]]
+name = ["trn_valid", "trn_op*", "trn_pc*", "trn_type*", "trn_region*", "trn_target_lo*"]
+modes = ["func"]
+input_ns = [0.010, 0.596]
+
+[[timing.port]]
+name = ["ctl_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.015, 0.596]
+
+[[timing.port]]
+name = ["rsp0_*", "rsp1_*"]
+modes = ["func"]
+output_ns = [0.020, 0.596]
+
+[[timing.port]]
+name = ["trn_done", "sts_sweep"]
+modes = ["func"]
+output_ns = [0.025, 0.596]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.596]
 output_ns = [0.0, 0.596]
+
+# shift keeps the functional ports' minimums
+[[timing.port]]
+name = ["lk0_*", "lk1_*"]
+modes = ["shift"]
+input_ns = [0.020, 3.0]
+
+[[timing.port]]
+name = ["trn_valid", "trn_op*", "trn_pc*", "trn_type*", "trn_region*", "trn_target_lo*"]
+modes = ["shift"]
+input_ns = [0.010, 3.0]
+
+[[timing.port]]
+name = ["ctl_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.015, 3.0]
+
+[[timing.port]]
+name = ["rsp0_*", "rsp1_*"]
+modes = ["shift"]
+output_ns = [0.020, 3.0]
+
+[[timing.port]]
+name = ["trn_done", "sts_sweep"]
+modes = ["shift"]
+output_ns = [0.025, 3.0]
+
+# the chain ports' budgets follow from the lockup latches
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["*"]
