@@ -4,17 +4,17 @@ Meander-BTB integration
 Meander-BTB is delivered as one hard block, ``meander_btb``, for each core
 of the chip. It holds four placed copies of the bank partition ``btb_bank``
 and needs no other macro or library beyond the ASAP7 cells and SRAMs. Its
-ports and registers are specified in *Meander-BTB interface*, and its
-floorplan, clocking and budgets in *Meander-BTB specification*. This
-document lists what the block needs from the chip around it.
+ports and registers are specified in *Meander-BTB interface*, its plan,
+clocking and budgets in *Meander-BTB specification*, and its layout in
+*Meander-BTB floorplan*. This document lists what the block needs from the
+chip around it and what the chip receives.
 
 Placement and pins
 ------------------
 
-The block's first outline is 364 by 304 um (*Meander-BTB specification*,
-"Status of the outline"). It becomes final at RTL freeze, which has not
-been declared, so the chip floorplan must allow for a change of the
-outline until then.
+The outline is 300.996 by 251.1 um (75,580 um2, 1.199 to 1). It was fixed
+with the RTL at RTL freeze (*Meander-BTB specification*, "RTL freeze and
+outline"), so the chip floorplan can take it as final.
 
 ===========  ============================================================
 Edge         Ports
@@ -25,18 +25,107 @@ east         ``ahb_clk``, ``ahb_rst_n``, ``ahb_h*``, ``trn_*``,
 ===========  ============================================================
 
 The west edge faces the fetch unit and the east edge faces retire and the
-fabric. The block uses M1 to M7 for signals and M8 and M9 for its power
-grid over its whole area, so the chip routes no signal across it.
+fabric. Every pin is on M4, 0.144 um apart, and each edge's pins lie in the
+middle 34 um of the edge, between y = 108.54 and y = 142.524 um. The spans
+of the groups are given in *Meander-BTB floorplan*, "Top pins", and the pin
+order, bit by bit, in the generated pin table of the hand-off views.
+
+The block routes signals on M1 to M7 and carries its power grid on M8 and
+M9 over its whole area. No chip signal may therefore be routed over the
+block, and the chip's wires reach its pins on M4 from outside the west and
+east edges.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from their final layouts
+under ``build/handoff/<level>/``. The chip needs the views of
+``meander_btb``. Those of ``btb_bank`` serve chip assembly, if it merges
+the banks itself, and flat timing across both levels.
+
+=============================  ===================  ==========================================
+View                           Levels               Use by the chip
+=============================  ===================  ==========================================
+GDS of the bank                ``btb_bank``         the bank's layout, to fill the bank cells
+                                                    of the top's own GDS
+GDS of the top alone           ``meander_btb``      the top's layout with each bank a
+                                                    reference to an empty ``btb_bank`` cell
+GDS of the assembled design    ``meander_btb``      the whole block with the four banks
+                                                    merged, for the chip's stream-out
+LEF abstract                   both                 outline, signal pins, supply pins and
+                                                    obstructions, for placement and routing
+Liberty at SS, TT and FF       both                 timing of the block as a macro, written
+                                                    from the final extracted layout
+Verilog netlist                both                 the final netlist, with scan chains and
+                                                    clock trees, for simulation and timing
+SPEF                           both                 extracted parasitics, one file for each
+                                                    RC corner of the kit, which has one
+SDC for ``func`` and           both                 the block's own constraints, with the
+``shift``                                           budgets of its ports
+pin table                      both                 pin order, edge, layer and position of
+                                                    every pin, generated from the final DEF
+manifest                       both                 every file with its size, SHA-256, the
+                                                    make target that built it and the commit
+=============================  ===================  ==========================================
+
+The Liberty views are written without the driving cells of the block's own
+constraints, because the chip times the ports with its own drivers, and a
+driving cell on the clock port would be counted into every arc. The top's
+netlist instantiates the banks as ``u_bank0`` to ``u_bank3``. A flat
+analysis reads both netlists, the top's SPEF once and the bank's SPEF once
+for each instance.
+
+The SRAMs (``fakeram7_128x64`` in the banks and ``fakeram7_256x34`` in the
+top) have abstract views only. They are empty cells, known by their LEF,
+in every GDS, so the chip must take their layouts from its memory views.
+Their timing is typical only and their power an estimate.
+
+The LEF and Liberty views and the pin tables of both levels are also
+committed under ``views/``, each with its generator named in its first
+line. ``make views`` refreshes them from the built files after a new final
+layout, and the sign-off command checks that the committed views equal
+those built from the layout that it signs off.
+
+``make handoff`` reads the assembled GDS back (``checks/gds_readback.py``).
+Every cell has a layout except the two SRAM abstracts, which are listed.
+The outline and the name, position and orientation of each bank are checked
+against the top's final DEF, and each bank cell against the bank's own GDS.
+The merge keeps the bank's copies of the kit's cells and vias under names
+with a ``$1`` suffix (152 cells), and the check shows that each equals the
+top's cell of the same name.
+
+The SPEF comes from the layout flow's extraction. Its total net capacitance
+for the bank is 89.8 pF, against 83.0 pF in the sign-off command's
+extraction of the same layout, so timing from the hand-off SPEF is a little
+pessimistic. The SDC files source the sign-off command's helper for port
+delays at the mean clock arrival, so that command must be installed where
+they are read.
+
+Port budgets
+------------
+
+The budgets of the top's ports are given in *Meander-BTB specification*,
+"Top port budgets". They count from the mean arrival of each clock at the
+block's registers. The chip must deliver each input within its budget and
+take each output within its budget, with inputs driven as by a BUFx2 cell
+of the RVT library and outputs loaded by about 10 fF. The minimum delays
+are 0. The test ports are timed in ``shift`` only.
+
+The bank ports are internal to the block. Their budgets are given in
+*Meander-BTB specification*, "Bank port budgets", and the generated
+document *Bank partition budgets* gives for every copy the shares of the
+cycle that the flat timing run measured. The chip needs them only for a
+flat analysis across both levels.
 
 Clocks
 ------
 
-=============  =========  ==================================================
-Clock          Period     Source
-=============  =========  ==================================================
-``clk``        851 ps     the core clock (1.175 GHz)
-``ahb_clk``    1.25 ns    the 800 MHz fabric clock
-=============  =========  ==================================================
+=============  =========  =====  ==================================================
+Clock          Period     Edge   Source
+=============  =========  =====  ==================================================
+``clk``        851 ps     west   the core clock (1.175 GHz)
+``ahb_clk``    1.25 ns    east   the 800 MHz fabric clock
+=============  =========  =====  ==================================================
 
 The two clocks need no phase or frequency relation. The block handles
 every crossing between them itself, so the chip's constraints should treat
@@ -44,20 +133,30 @@ them as asynchronous. In scan shift both clocks run at 10 ns (100 MHz).
 The block divides and generates no clock, and it gates its own clocks
 internally.
 
-The port budgets of *Meander-BTB specification*, "Top port budgets", count
-from the mean arrival of each clock at the block's registers. The chip must
-deliver each input within its budget and take each output within its
-budget, with inputs driven as by a BUFx2 cell and outputs loaded by about
-10 fF.
+The block's Liberty gives the insertion delay of each clock from its pin to
+the registers, and the chip's tree must allow for it. For ``clk`` the flat
+timing of the final layouts puts the mean arrival at the registers about
+490 ps after the pin at SS and 267 ps at FF (*Meander-BTB floorplan*,
+"Clock").
 
 Resets
 ------
 
 ``rst_n`` and ``ahb_rst_n`` are active low and sampled at the rising edge
 of their own clock. Each must be released synchronously to its clock,
-within the input budget of its port, and each must be held low for at
-least 16 cycles of its own clock. The two resets are independent. Either
-can be asserted alone at any time, and the other domain goes on.
+within the input budget of its port.
+
+==============  ===========  ==================================
+Reset           Clock        Minimum length
+==============  ===========  ==================================
+``rst_n``       ``clk``      16 cycles (13.6 ns)
+``ahb_rst_n``   ``ahb_clk``  16 cycles (20 ns)
+==============  ===========  ==================================
+
+The lengths cover the synchronizers that carry each reset to the other
+domain, the reset pipeline to the banks and the handshake of an AHB access
+(*Meander-BTB specification*, "Resets"). The two resets are independent.
+Either can be asserted alone at any time, and the other domain goes on.
 
 After ``rst_n`` rises, no window is transferred until fetch presents a
 front-end redirect, which it may do in the first cycle. ``trn_ready``
@@ -65,10 +164,10 @@ stays low until the second-level sweep after reset has ended. While the
 core is in reset, every AHB transfer ends with ERROR. Because the AHB side
 sees the core reset through a synchronizer, an access started up to three
 ``ahb_clk`` cycles after the core reset ends may still end with ERROR.
-After ``ahb_rst_n``
-rises, an AHB transfer may start in the first cycle and is held in wait
-states until the core domain can take it. The behaviour of each port
-during and after each reset is given in *Meander-BTB interface*, "Resets".
+After ``ahb_rst_n`` rises, an AHB transfer may start in the first cycle and
+is held in wait states until the core domain can take it. The behaviour of
+each port during and after each reset is given in *Meander-BTB interface*,
+"Resets".
 
 Fetch unit
 ----------
@@ -86,8 +185,9 @@ The fetch unit must meet the following.
   windows, in one cycle. Windows are numbered modulo 8 by ``win_id``.
 * On a redirect report for window *n*, fetch must discard window *n* and
   every window transferred after it before the report, and refetch from
-  the corrected window, which restarts at window *n*'s start. Those windows are never reported. The corrected window follows
-  in the same cycle when ``fe_ready`` was high in the cycle before.
+  the corrected window, which restarts at window *n*'s start. Those
+  windows are never reported. The corrected window follows in the same
+  cycle when ``fe_ready`` was high in the cycle before.
 * After a front-end redirect in cycle *c*, fetch must discard the windows
   transferred up to cycle *c* that were not reported before cycle
   *c*\ +1. They are never reported, and no window is transferred in cycle
@@ -127,58 +227,69 @@ The registers are given in *Meander-BTB interface*, "Control registers".
 Scan
 ----
 
-Scan is full, and every clock gate passes the clock while ``scan_en`` is
-high. The chip's test controller connects 17 chains.
+Scan is full. Every flip-flop is a scan flip-flop, and every clock gate
+passes the clock while ``scan_en`` is high. The chip's test controller
+connects 17 chains through ``scan_in[16:0]`` and ``scan_out[16:0]``, and
+drives ``scan_en``.
 
-==========  ===========  ===================================================
-Chains      Clock        Path
-==========  ===========  ===================================================
-0 to 15     ``clk``      ``scan_in[i]``, a segment of the top, chain *i* of
-                         each of the four banks, ``scan_out[i]``
-16          ``ahb_clk``  the AHB domain of the top
-==========  ===========  ===================================================
+==========  ===========  ==============================================  ================
+Chains      Clock        Path                                            Flip-flops
+==========  ===========  ==============================================  ================
+0 to 15     ``clk``      ``scan_in[i]``, a segment of the top, a lockup  2,751 to 2,754
+                         latch, one chain of each of the four banks,     each
+                         ``scan_out[i]``
+16          ``ahb_clk``  the AHB domain of the top                       50
+==========  ===========  ==============================================  ================
 
-In shift, ``scan_en`` is 1 and both clocks run at 10 ns. In functional
-mode the chip must hold ``scan_en`` at 0. Each bank chain ends in a lockup
-latch, so a chain's output changes half a period after the rising edge.
-The chain lengths follow from the placed design and are not fixed yet.
+A chain on ``clk`` holds a top segment of 285 or 286 flip-flops and four
+bank chains of 616 or 617 flip-flops, each bank chain ending in a lockup
+latch, so its output changes half a period after the rising edge. The 17
+chains hold 44,101 flip-flops. The lengths were traced on the final
+databases, and ``make scan-shift`` shifts through every chain.
+
+==========  ===========  ==========================================
+Mode        ``scan_en``  Clocks
+==========  ===========  ==========================================
+``func``    0            ``clk`` at 851 ps, ``ahb_clk`` at 1.25 ns
+``shift``   1            both at 10 ns
+==========  ===========  ==========================================
+
+In ``shift`` the scan ports have 3 ns of input and output delay on the
+chip's side. In functional mode the chip must hold ``scan_en`` at 0, and
+the scan inputs are static.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, and its timing holds from
-0.63 V at the slow corner to 0.77 V at the fast corner. Its M8 and M9 grid
-is fed at bump sites on a 50 um pitch for each rail over the whole
-outline, and the chip must supply each rail at every site. The block's own
-IR-drop limit of 3% counts from these sites, so the chip's drop up to
-the bumps comes on top of it. The load is a plan figure of about 125 mW at
-full access rate. Of this, 102 mW are the SRAMs at 3 mW each, about 20 mW
-the switching of the standard cells and about 3 mW their leakage. These
-are estimates until the workload is measured on the routed design.
+0.63 V at the slow corner to 0.77 V at the fast corner. Its grid is fed at
+bump sites on a 50 um pitch for each rail over the whole outline, 30 sites
+a rail.
 
-Hand-off views
---------------
+=====  ===============================  ====================  ===========
+Rail   Columns (x, um)                  Rows (y, um)          Pad
+=====  ===============================  ====================  ===========
+VDD    13.0 + 50 *k*, *k* = 0 to 5      25.55 + 50 *k*,       16 x 16 um
+                                        *k* = 0 to 4
+VSS    38.0 + 50 *k*, *k* = 0 to 5      as for VDD            16 x 16 um
+=====  ===============================  ====================  ===========
 
-The Makefile builds the hand-off views of each level, ``btb_bank`` and
-``meander_btb``. The chip needs the views of ``meander_btb``. Those of
-``btb_bank`` serve flat timing and the assembly of the top.
+The static drop limit of 3% of VDD is shared between the levels. The top
+has 2% of it, from the bump sites to the banks' supply pins and to its own
+cells, and the bank has 1%, from its M6 supply pins to its cells. Every
+SRAM counts 3 mW.
 
-=============  ==============================================================
-View           Contents
-=============  ==============================================================
-GDS            the layout of each level, and of ``meander_btb`` with the
-               four banks merged
-LEF            the abstract of each level, with its outline, pins, power
-               pins and obstructions
-Liberty        the timing view of each level, one file for each corner (SS,
-               0.63 V, 100 C and FF, 0.77 V, 0 C)
-netlist        the routed Verilog netlist of each level
-SPEF           the extracted parasitics of each level, one file for each
-               corner
-SDC            the constraints of each level, one file for each mode
-               (``func`` and ``shift``)
-=============  ==============================================================
+===============  ======  =======================================  ===========================
+Level            Share   Worst drop                               Source
+===============  ======  =======================================  ===========================
+``meander_btb``  2%      1.87% of VDD, 1.84% of VSS               sign-off IR check, run 18
+``btb_bank``     1%      0.75% of VDD                             sign-off IR check, run 15
+===============  ======  =======================================  ===========================
 
-The top's netlist instantiates the banks as ``u_bank0`` to ``u_bank3``. A
-flat analysis reads both netlists and the SPEF of each bank once for each
-instance.
+The run numbers are those of the run table (*Runs*). The block's 3% counts
+from the bump sites, so the chip's grid must deliver VDD and VSS at every
+site, on the block's M9 straps under each pad (2.2 um wide, 6.4 um apart
+for each rail), with the chip's own drop up to that point counted outside
+the block's budget. The sign-off power check of run 18 measured 202.7 mW
+for the whole block on the bench's workload, about 320 mA at 0.63 V. That
+figure rests on the SRAMs' abstract views and is an estimate.

@@ -731,7 +731,7 @@ line, the training unit, the AHB slave and the east pins.
 
 The region SRAMs block M1 to M4, so they sit at the west end, where the
 band carries only the window and front-end wires, next to the redirect path
-that reads them. Both are placed mirrored (FN), side by side, with their
+that reads them. Both are placed mirrored (MY), side by side, with their
 pins to the east, toward the issue and check units. The responses of the two banks of a pair are selected between that
 pair's pin rows, so that only one set of response wires runs from the east
 pair across the center line.
