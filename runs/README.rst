@@ -43,6 +43,7 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 32    btb_bank     sign-off    +7.9       0           +7.1       n/a         n/a        n/a          ``bank_min_delays.rst``
 33    meander_btb  sign-off    +28.9      0           +8.9       n/a         n/a        n/a          ``bank_min_delays.rst``
 34    both         flat        +11.2      0           +8.5       n/a         n/a        n/a          ``bank_min_delays.rst``
+35    both         mutants     n/a        n/a         n/a        n/a         n/a        n/a          ``mutant_draws.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
