@@ -44,6 +44,9 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 33    meander_btb  sign-off    +28.9      0           +8.9       n/a         n/a        n/a          ``bank_min_delays.rst``
 34    both         flat        +11.2      0           +8.5       n/a         n/a        n/a          ``bank_min_delays.rst``
 35    both         mutants     n/a        n/a         n/a        n/a         n/a        n/a          ``mutant_draws.rst``
+36    btb_bank     sign-off    +7.9       0           +7.1       0           0          6,019        ``clean_run.rst``
+36    meander_btb  sign-off    +28.9      0           +8.9       0           0          3,297        ``clean_run.rst``
+36    both         flat        +11.2      0           +8.5       n/a         n/a        n/a          ``clean_run.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -80,3 +83,10 @@ in mode ``shift`` at SS. In mode ``func`` it is +9.5 ps at FF. The flat
 figures of runs 28 and 34 are +11.2 ps of setup inside ``u_bank0`` at SS
 and +8.5 ps of hold at a top scan input at FF, and hold inside each copy is
 +12.8 ps at FF.
+
+Run 36 is the whole run from a clean checkout, ``make signoff`` with
+``--record`` on commit 080dec7: both levels pass the sign-off command, and
+flat timing, scan shift, reset and power pass on their layouts. Its three
+rows are the bank's run, the top's run and the own flat timing. Its
+figures are those of ``signoff.csv``. Area there is the sign-off command's
+standard-cell area.
