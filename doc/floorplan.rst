@@ -272,8 +272,9 @@ abstract and typical only.
 ===============  ======  ======================  ===========================================
 Level            Share   Worst drop              Source
 ===============  ======  ======================  ===========================================
-``btb_bank``     1%      0.75% of VDD            sign-off IR check, whole run 15
-``meander_btb``  2%      1.87% of VDD,           sign-off IR check, whole run 18, worst at
+``btb_bank``     1%      0.75% of VDD            sign-off IR check, whole run 36, worst at
+                                                 way 2's SRAM
+``meander_btb``  2%      1.87% of VDD,           sign-off IR check, whole run 36, worst at
                          1.84% of VSS            the middles of ``u_bank1`` and ``u_bank2``
 ===============  ======  ======================  ===========================================
 
@@ -312,34 +313,29 @@ gives an insertion delay from its clock pin to its registers of 242.3 ps to
 its tables.
 
 The clock arrival of each copy was measured flat, with the bank netlist
-linked into each copy. The figures below come from the flat timing check
-(``make flat-timing`` with ``FLAT_BANK`` and ``FLAT_TOP`` set to folders
-that hold each level's netlist and parasitics), in mode ``func``. The
-netlists and parasitics were written from the final databases
-(``build/<level>/finish.odb``) as the hand-off step writes them, with one
-extraction for both corners. They are not a sign-off run's outputs, so the
-figures will change slightly when the check reads the sign-off layouts.
+linked into each copy, by the flat timing check (``make flat-timing``) on
+the layouts of the whole run from a clean checkout (*Runs*, run 36), in mode
+``func``.
 
 =========  ===========  ==========================  ===========  ==========================
 Copy       Clock pin    Port registers, mean        Clock pin    Port registers, mean
            SS (ps)      (least to most), SS (ps)    FF (ps)      (least to most), FF (ps)
 =========  ===========  ==========================  ===========  ==========================
-u_bank0    198.4        475.5 (466.3 to 491.7)      107.6        256.9 (250.5 to 267.7)
-u_bank1    204.4        481.5 (472.3 to 497.7)      115.0        264.3 (257.9 to 275.1)
-u_bank2    198.3        475.5 (466.3 to 491.7)      107.2        256.7 (250.3 to 267.4)
-u_bank3    203.9        481.0 (471.8 to 497.2)      114.5        263.8 (257.4 to 274.5)
+u_bank0    212.8        486.6 (476.8 to 503.0)      114.7        262.3 (255.5 to 274.6)
+u_bank1    210.4        484.2 (474.4 to 500.6)      119.6        267.3 (260.5 to 279.6)
+u_bank2    211.8        485.7 (475.9 to 502.0)      114.2        261.9 (255.1 to 274.3)
+u_bank3    210.0        483.9 (474.0 to 500.2)      119.1        266.8 (260.0 to 279.1)
 =========  ===========  ==========================  ===========  ==========================
 
-The 44,051 registers of ``clk`` in both levels are clocked at 489.6 ps at SS
-and 266.7 ps at FF on average, counted from the ``clk`` pin. Each copy has
-365 port registers, and the clock takes 277.1 ps at SS and 149.3 ps at FF
-from the bank's pin to their mean. The top's 363 registers on the other side
-of the bank ports are clocked at 484.4 ps at SS and 262.5 ps at FF on
-average. The east copies, which are further along the tree, are clocked 6.1
-ps (SS) and 7.8 ps (FF) later at their pins than the west copies. On the
-layouts of whole runs 15 and 18, the flat timing check of run 20 read a
-spread between the copies' clock pins of 2.1 ps at SS and 5.5 ps at FF (the
-README, "Targets and results").
+The 44,051 registers of ``clk`` in both levels are clocked at 496.6 ps at SS
+and 272.2 ps at FF on average, counted from the ``clk`` pin, and the top's
+4,571 at 487.0 ps and 272.6 ps. Each copy has 365 port registers, and the
+clock takes 273.9 ps at SS and 147.7 ps at FF from the bank's pin to their
+mean. The top's 363 registers on the other side of the bank ports are
+clocked at 485.0 ps at SS and 272.2 ps at FF on average, so the banks' port
+registers lie within 1.6 ps of them at SS and 4.9 to 10.2 ps before them at
+FF. The copies' clock pins lie within 2.8 ps of each other at SS and 5.4 ps
+at FF.
 
 Utilization
 -----------
@@ -347,21 +343,20 @@ Utilization
 ======================  ======================================  ===========
 Area                    Contents                                Utilization
 ======================  ======================================  ===========
-bank core, 14,328 um2   6,040 um2 of cells, 70 um2 of taps and  62.8%
+bank core, 14,328 um2   6,019 um2 of cells, 70 um2 of taps and  62.7%
                         2,889 um2 of SRAMs
-top band, 15,116 um2    3,245 um2 of cells, 57 um2 of taps and  26.8%
+top band, 15,116 um2    3,297 um2 of cells, 57 um2 of taps and  27.2%
                         750 um2 of region SRAMs
 whole die, 75,580 um2   the band and the four banks             82.2%
 channels between banks  no cells                                0%
 bank SRAM pin channels  hold buffers of the SRAM inputs         25% and 27%
 ======================  ======================================  ===========
 
-The bank's figure is read by ``make btb_bank-check-utilization
-CHECK_STAGE=finish``, the whole die's by ``make meander_btb-check-floorplan
-CHECK_STAGE=finish``, and the channels between banks by ``make
-meander_btb-check-utilization CHECK_STAGE=finish``. The band's figure and
-the cell areas are summed from the final DEF over the kit's cell sizes, and
-the SRAM pin channels are those of "Bank". Filler and decap cells are left
+The cell areas and the bank's figure are the sign-off command's placement
+figures of run 36, the whole die's is read by ``make
+meander_btb-check-floorplan CHECK_STAGE=finish``, and the channels between
+banks by ``make meander_btb-check-utilization CHECK_STAGE=finish``. The
+SRAM pin channels are those of "Bank". Filler and decap cells are left
 out of every figure. The bank's target is the specification's 62%. The band
 was planned for about 32%, and the room left over is kept for the repeaters
 of the crossbar and the hold buffers of the short paths to the west pair.
@@ -385,12 +380,9 @@ Bank    First level (cycles)   Second level (cycles)
 ======  =====================  =====================
 
 The figures are the bench's ``l1_round_trip_bank``\ *N* and
-``l2_round_trip_bank``\ *N* of the workload run in ``signoff run
-signoff/meander_btb.toml --only design,bench -j 2 --out
-build/signoff/meander_btb.doc`` on the current RTL. The whole runs 15 and 18
-recorded the same figures. In that run the bench check failed on its
-``sets`` test, which measures no round trip, so the figures are taken again
-from the next run in which the bench passes.
+``l2_round_trip_bank``\ *N* of the workload run in the whole runs of both
+levels from a clean checkout (*Runs*, run 36), where the sign-off command's
+goals hold each at exactly 4 and 5.
 
 Flat timing per copy
 --------------------

@@ -136,7 +136,7 @@ internally.
 The block's Liberty gives the insertion delay of each clock from its pin to
 the registers, and the chip's tree must allow for it. For ``clk`` the flat
 timing of the final layouts puts the mean arrival at the registers about
-490 ps after the pin at SS and 267 ps at FF (*Meander-BTB floorplan*,
+497 ps after the pin at SS and 272 ps at FF (*Meander-BTB floorplan*,
 "Clock").
 
 Resets
@@ -282,14 +282,14 @@ SRAM counts 3 mW.
 ===============  ======  =======================================  ===========================
 Level            Share   Worst drop                               Source
 ===============  ======  =======================================  ===========================
-``meander_btb``  2%      1.87% of VDD, 1.84% of VSS               sign-off IR check, run 18
-``btb_bank``     1%      0.75% of VDD                             sign-off IR check, run 15
+``meander_btb``  2%      1.87% of VDD, 1.84% of VSS               sign-off IR check, run 36
+``btb_bank``     1%      0.75% of VDD, 0.74% of VSS               sign-off IR check, run 36
 ===============  ======  =======================================  ===========================
 
 The run numbers are those of the run table (*Runs*). The block's 3% counts
 from the bump sites, so the chip's grid must deliver VDD and VSS at every
 site, on the block's M9 straps under each pad (2.2 um wide, 6.4 um apart
 for each rail), with the chip's own drop up to that point counted outside
-the block's budget. The sign-off power check of run 18 measured 202.7 mW
+the block's budget. The sign-off power check of run 36 measured 202.6 mW
 for the whole block on the bench's workload, about 320 mA at 0.63 V. That
 figure rests on the SRAMs' abstract views and is an estimate.

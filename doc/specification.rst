@@ -695,10 +695,10 @@ came from the plan's estimate of 70,000 cells. The first synthesis gave
 Item                                                   Area
 =====================================================  ==================
 22,340 cells after scan, synthesized                   4,499 um2
-after taps, hold buffers, clock tree and repair        6,110 um2
+after taps, hold buffers, clock tree and repair        6,089 um2
 eight SRAMs of 16.72 x 21.6 um                         2,889 um2
-placed area, final                                     8,999 um2
-outline, 143.424 x 99.9 um core                        14,328 um2 (62.8%)
+placed area, final                                     8,978 um2
+outline, 143.424 x 99.9 um core                        14,328 um2 (62.7%)
 =====================================================  ==================
 
 The shape follows from the die ratio. With a die of 2\ *w* + 11.976 by
@@ -736,9 +736,9 @@ pins to the east, toward the issue and check units. The responses of the two ban
 pair's pin rows, so that only one set of response wires runs from the east
 pair across the center line.
 
-The top's 15,497 cells (first synthesis) take 3,245 um2 in the final
+The top's 15,497 cells (first synthesis) take 3,297 um2 in the final
 layout, after scan, the clock tree and repair, and the region SRAMs 750 um2,
-so the band's 15,116 um2 is about 27% full (*Meander-BTB floorplan*, "Top
+so the band's 15,116 um2 is about 27% full with its taps (*Meander-BTB floorplan*, "Top
 band"). The remaining room holds the crossbar's repeaters and the hold
 buffers of the short paths to the west pair.
 
