@@ -47,6 +47,9 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 36    btb_bank     sign-off    +7.9       0           +7.1       0           0          6,019        ``clean_run.rst``
 36    meander_btb  sign-off    +28.9      0           +8.9       0           0          3,297        ``clean_run.rst``
 36    both         flat        +11.2      0           +8.5       n/a         n/a        n/a          ``clean_run.rst``
+37    btb_bank     sign-off    +7.9       0           +7.1       0           0          6,019        ``release_run.rst``
+37    meander_btb  sign-off    +28.9      0           +8.9       0           0          3,297        ``release_run.rst``
+37    both         flat        +11.2      0           +8.5       n/a         n/a        n/a          ``release_run.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -90,3 +93,6 @@ flat timing, scan shift, reset and power pass on their layouts. Its three
 rows are the bank's run, the top's run and the own flat timing. Its
 figures are those of ``signoff.csv``. Area there is the sign-off command's
 standard-cell area.
+
+Run 37 is the release run, ``make signoff`` with ``--release`` on commit
+77d5052 from a clean checkout. Its figures equal those of run 36.
