@@ -1,7 +1,7 @@
 Meander-BTB release 1.0
 =======================
 
-Release 1.0 of Meander-BTB is commit 77d5052, tagged ``release-1.0``.
+Release 1.0 of Meander-BTB is commit 77d5052.
 It holds the frozen RTL of ``meander_btb`` and ``btb_bank``, its reference
 model and self-checking bench, the constraints of both modes, the flow that
 builds both levels from synthesis to GDS with scan, clock trees, routing

@@ -2,7 +2,7 @@ Release run
 ===========
 
 Run 37 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
-commit 77d5052, tagged ``release-1.0``, with ``build/`` linked to an empty
+commit 77d5052, with ``build/`` linked to an empty
 cache folder, at 8 threads. It took 3,763 s in all: 3 minutes for both
 layouts and the hand-off views, 16 minutes for the bank's sign-off run, 38
 for the top's, of which DRC took 35, and 6 for the own checks.

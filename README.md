@@ -10,7 +10,7 @@ port complete the top level (`meander_btb`).
 
 ![Assembled layout of the top level with the contents of its four bank copies](doc/images/meander_btb_assembled_small.png)
 
-**Release 1.0** is commit 77d5052 (tag `release-1.0`). Its whole run
+**Release 1.0** is commit 77d5052. Its whole run
 from a clean checkout, `make signoff SIGNOFF_FLAGS=--release` (runs/ run
 37), gives **SIGNOFF PASS** at `btb_bank` and at `meander_btb` with the
 release bars and nothing pending, and the project's own checks pass on
@@ -19,7 +19,8 @@ chain, the four-state reset simulation and the idle-to-full power ratio.
 The record check found every recorded figure within 2% of run 36, the
 earlier whole run from a clean checkout that wrote `runs/signoff.csv`.
 `doc/release.rst` lists what the release holds and every weakness that
-stays open.
+stays open. Later commits change only the README, the documents' figures
+and the run records.
 
 The RTL and the outline are frozen, as the specification states under
 "RTL freeze and outline", with one later change that it lists. The planned
