@@ -104,8 +104,8 @@ through detailed routing and its ECO stage, a gate on the flow's reports
 (slack, router DRC, overflow, placement, supplies, wiring), the early
 constraint runs on the placed designs, the equivalence checks and the own
 floorplan, utilization and Vt checks with their bad inputs. On commit
-5c415dd it passed in a fresh clone with an empty HOME: 14 steps passed,
-0 failed, in 18 minutes.
+6ab9d76 it passed in a fresh clone with an empty HOME: 14 steps passed,
+0 failed, in 19 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views and
 runs the whole sign-off command at each level, then the own checks:
