@@ -142,5 +142,5 @@ check-bad-power:
 	then echo "power_spans passed a log without the idle span"; exit 1; fi
 	@$(call expect_failure,power_ratio,btb_bank,tests/cases/floorplan_bank_bad.def,idle_power_ratio,$(busy_idle))
 
-checks-bad: check-bad-floorplan check-bad-utilization check-bad-vt check-bad-power
+checks-bad: check-bad-floorplan check-bad-utilization check-bad-vt check-bad-power check-bad-partition-budgets
 .PHONY: check-bad-floorplan check-bad-utilization check-bad-vt check-bad-power checks-bad

@@ -160,6 +160,7 @@ evaluate parasitics {
 # exception to or from such a pin is applied through it instead.
 namespace eval flat {
     variable translated {}
+    variable left_out {}
     variable unmatched {}
     variable exceptions {set_false_path set_multicycle_path set_max_delay set_min_delay}
     variable queries {get_pins get_ports get_cells get_nets get_clocks get_lib_cells}
@@ -209,6 +210,18 @@ proc flat::exception {command args} {
             lappend kept $word [lindex $args [incr at]]
         } else {
             lappend kept $word
+        }
+    }
+    # A minimum delay through bank pins stands for the bank's budget in the
+    # top's own analysis. Flat, the bank's paths are there, so it is left out
+    # and the partition budget report reads the shares instead.
+    if {$command eq "set_min_delay"} {
+        foreach {word objects} $throughs {
+            if {[hierarchical_pins $objects $command]} {
+                variable left_out
+                lappend left_out "$command $word [llength $objects] hierarchical pins, a budget of the top's own analysis"
+                return
+            }
         }
     }
     uplevel 1 [list ::flat::real_$command {*}$kept {*}$ahead {*}$throughs {*}$behind]
@@ -280,6 +293,9 @@ foreach line $bank_derates {
 foreach line $flat::translated {
     puts $file "translated: $line"
 }
+foreach line $flat::left_out {
+    puts $file "left out: $line"
+}
 foreach line $flat::unmatched {
     puts $file "matched nothing: $line"
 }
@@ -295,4 +311,5 @@ foreach {name words} [list core $core fabric $fabric] {
 close $file
 item constraints [expr {[llength $flat::unmatched] == 0 && [llength $bank_derates] > 0}] \
     [string trim "[file tail $sdc], [llength $flat::translated] exceptions on bank pins taken through them,\
+    [llength $flat::left_out] budget minimums on bank pins left out,\
     [llength $bank_derates] bank SRAM derates, [llength $flat::unmatched] queries matched nothing [lrange $flat::unmatched 0 1]"]

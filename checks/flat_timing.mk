@@ -87,6 +87,25 @@ partition-budgets:
 
 .PHONY: timing-classes partition-budgets
 
+# The budget check fails on the figures of release 1.0, whose top gave
+# sts_sweep and the responses less than their minimums.
+budget_case := tests/cases/partition_budgets_release
+check-bad-partition-budgets:
+	@mkdir -p $(flat_bad_reports); \
+	if python3 checks/partition_budgets.py --runs $(budget_case) \
+		--func-sdc $(budget_case)/btb_bank_func_SS.sdc --shift-sdc $(budget_case)/btb_bank_shift_SS.sdc \
+		--setup $(budget_case)/func_SS.ports.tsv --hold $(budget_case)/func_FF.ports.tsv \
+		--out $(flat_bad_reports)/partition_budgets.rst > $(flat_bad_reports)/partition_budgets.log 2>&1; then \
+		echo "partition-budgets passed $(budget_case)"; exit 1; fi; \
+	for group in responses status; do \
+		grep -q "^FAIL min_output_delay $$group:" $(flat_bad_reports)/partition_budgets.log \
+			|| { echo "partition-budgets did not fail $$group on $(budget_case)"; \
+			tail -n 20 $(flat_bad_reports)/partition_budgets.log; exit 1; }; \
+	done; \
+	echo "partition-budgets fails on $(budget_case) as it must"
+
+.PHONY: check-bad-partition-budgets
+
 # Both reports stop on a top whose layout folder lacks its parasitics.
 check-bad-timing-reports:
 	@mkdir -p $(flat_bad_reports); \

@@ -169,12 +169,14 @@ def main():
         "5 ps. A least figure between 0 and the margin gives 0, and one below 0",
         f"would give that figure less {MARGIN_FLOOR_PS:g} ps, rounded down to 5 ps. The constraints",
         "hold the minimums derived from the flat run of the layouts built before",
-        "them, and the column Derived gives what this run yields, so a top whose",
-        "delays dropped shows a derived figure below the one in the constraints.",
+        "them, and the column Derived gives what this run yields. A group whose",
+        "minimum in the constraints, in either mode, lies above its derived",
+        "figure fails, since the top then no longer keeps the bank's budget.",
         "",
     ]
-    header = ["Group", "Dir", "Least (ps)", "Copy", "Derived (ps)", "Constraints (ps)"]
+    header = ["Group", "Dir", "Least (ps)", "Copy", "Derived (ps)", "Constraints (ps)", "Result"]
     table = []
+    failed = []
     for name, direction, _ in GROUPS:
         kind = "input" if direction == "in" else "output"
         least = None
@@ -185,12 +187,20 @@ def main():
                     least = (value, bank)
         derived = derive(least[0])
         constrained = budgets["func"].get((name, kind, "min"), set())
-        table.append([NAMES[name], direction, f"{least[0]:.1f}", least[1], f"{derived:g}", figure(constrained)])
-        print(f"FIGURE min_{kind}_delay {name} least {least[0]:.1f} ps in {least[1]}, derived {derived:g} ps, constraints {figure(constrained)} ps")
+        highest = max(max(budgets[mode][(name, kind, "min")]) for mode in ("func", "shift"))
+        kept = highest <= derived
+        if not kept:
+            failed.append(name)
+        table.append([NAMES[name], direction, f"{least[0]:.1f}", least[1], f"{derived:g}", figure(constrained),
+                      "kept" if kept else "above"])
+        print(f"{'PASS' if kept else 'FAIL'} min_{kind}_delay {name}: least {least[0]:.1f} ps in {least[1]}, "
+              f"derived {derived:g} ps, constraints {figure(constrained)} ps (highest of both modes {highest:g} ps)")
     lines += rst_table(header, table)
 
     with open(arguments.out, "w") as text:
         text.write("\n".join(lines) + "\n")
+    if failed:
+        sys.exit(f"minimum delays above the derived figure: {', '.join(failed)}")
 
 
 def derive(least):

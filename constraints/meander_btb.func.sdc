@@ -67,6 +67,18 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$fabric -max 100 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
 
+# bank output minimums
+# The bank's constraints assume that the top adds at least 25 ps behind
+# trn_done and sts_sweep, and 20 ps behind the responses, past the mean clock
+# arrival at the bank's registers. The bank's view launches an output at its
+# clock pin, so each path from a bank output gets a minimum of the larger
+# budget, 25 ps, plus the bank's own clock-to-output past that arrival (38 ps
+# at most at FF), plus the 10 ps margin by which the budgets were derived,
+# less the 8 ps of hold uncertainty that the check adds again, plus 5 ps
+# because the bank's view reads these paths about 3 ps faster than flat.
+set bank_outputs [get_pins {u_bank*/rsp0_* u_bank*/rsp1_* u_bank*/trn_done u_bank*/sts_sweep}]
+set_min_delay 70 -through $bank_outputs
+
 # scan links into the banks
 # In this mode scan_en is 0, and every bank's scan_en pin is driven from it.
 # Inside a bank each scan_in pin reaches only the scan input of the first

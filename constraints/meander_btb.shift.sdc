@@ -42,6 +42,18 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
+# bank output minimums
+# The bank's constraints assume that the top adds at least 25 ps behind
+# trn_done and sts_sweep, and 20 ps behind the responses, past the mean clock
+# arrival at the bank's registers. The bank's view launches an output at its
+# clock pin, so each path from a bank output gets a minimum of the larger
+# budget, 25 ps, plus the bank's own clock-to-output past that arrival (38 ps
+# at most at FF), plus the 10 ps margin by which the budgets were derived,
+# less the 8 ps of hold uncertainty that the check adds again, plus 5 ps
+# because the bank's view reads these paths about 3 ps faster than flat.
+set bank_outputs [get_pins {u_bank*/rsp0_* u_bank*/rsp1_* u_bank*/trn_done u_bank*/sts_sweep}]
+set_min_delay 70 -through $bank_outputs
+
 # clock domain crossing
 # The two clocks stay asynchronous while shifting, and no chain crosses
 # between them. The functional crossings keep the bounds of mode func: one

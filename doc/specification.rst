@@ -597,22 +597,22 @@ selection and up to about 200 um of wire. The bank's side holds only the
 pin wire and its register. The delays count from the mean arrival of the
 clock at the bank's registers.
 
-=================  ==========================================  ===  ==================  ===========
-Group              Ports                                       Dir  Delay at the bank   Minimum
-=================  ==========================================  ===  ==================  ===========
-lookups            ``lk0_valid``, ``lk0_block``,               in   input 596 ps        20 ps
+=================  ==========================================  ===  ==================  ===========  ===============
+Group              Ports                                       Dir  Delay at the bank   Minimum      Kept by
+=================  ==========================================  ===  ==================  ===========  ===============
+lookups            ``lk0_valid``, ``lk0_block``,               in   input 596 ps        20 ps        top's delay
                    ``lk0_offset``, and the same for ``lk1_``
-training           ``trn_valid``, ``trn_op``, ``trn_pc``,      in   input 596 ps        10 ps
+training           ``trn_valid``, ``trn_op``, ``trn_pc``,      in   input 596 ps        10 ps        top's delay
                    ``trn_type``, ``trn_region``,
                    ``trn_target_lo``
-training done      ``trn_done``                                out  output 596 ps       25 ps
-responses          ``rsp0_l1_hit``, ``rsp0_l1_line``,          out  output 596 ps       20 ps
+training done      ``trn_done``                                out  output 596 ps       25 ps        top's minimum
+responses          ``rsp0_l1_hit``, ``rsp0_l1_line``,          out  output 596 ps       20 ps        top's minimum
                    ``rsp0_l2_checked``, ``rsp0_l2_hit``,
                    ``rsp0_l2_line``, and the same for
                    ``rsp1_``
-control            ``ctl_flush``, ``ctl_l2_enable``            in   input 596 ps        15 ps
-status             ``sts_sweep``                               out  output 596 ps       25 ps
-reset              ``rst_n``                                   in   input 596 ps        15 ps
+control            ``ctl_flush``, ``ctl_l2_enable``            in   input 596 ps        15 ps        top's delay
+status             ``sts_sweep``                               out  output 596 ps       25 ps        top's minimum
+reset              ``rst_n``                                   in   input 596 ps        15 ps        top's delay
 scan enable        ``scan_en``                                 in   input 5 ns in       0
                                                                     ``shift``
 scan in            ``scan_in``                                 in   input 7 ns in       0
@@ -621,7 +621,7 @@ scan out           ``scan_out``                                out  output 4 ns 
                                                                     ``shift``
 clock              ``clk``                                     in   gated ``clk`` from
                                                                     the top
-=================  ==========================================  ===  ==================  ===========
+=================  ==========================================  ===  ==================  ===========  ===============
 
 Each minimum delay is the least delay that the top gives the group in flat
 timing at FF, over all four copies, less the larger of 20% of it and 10
@@ -633,10 +633,21 @@ covers a top rebuilt against new bank views and the few picoseconds by
 which hold reads worse flat than in the bank alone. The functional ports
 have the same minimums in mode ``shift``, because their paths are the same
 there and flat timing gives the same least delays. Nothing in the top's
-own analysis keeps an output's minimum, since the top holds its capture
-registers against the bank's timing view. A top rebuilt against these
-views gave 18 ps behind ``sts_sweep`` and 20.6 ps behind the responses, so
-flat timing is the check of those paths. The scan ports keep a minimum of
+own analysis keeps an output's minimum by itself, since the top holds its
+capture registers against the bank's timing view, and a top built so gave
+18 ps behind ``sts_sweep`` and 20.6 ps behind the responses. The top's
+constraints therefore give every path from a bank output a minimum delay
+of 70 ps, which its hold repair closes. The bank's view launches an output
+at the bank's clock pin, so the figure is the largest output minimum
+(25 ps), plus the bank's own clock-to-output past its mean clock arrival
+(at most 38 ps at FF), plus the 10 ps margin of the derivation, less the
+8 ps of hold uncertainty that the check adds again, plus 5 ps because the
+view reads these paths about 3 ps faster than flat timing. Lowering the
+bank's output minimums to the derived figures was tried in runs 29 to 31
+instead, and its rebuilt top failed flat timing. The inputs' minimums
+are kept by the top's own delays. The report *Bank partition budgets*
+fails a group whose minimum in either mode lies above the figure derived
+from the flat run. The scan ports keep a minimum of
 0, since their hold was not derived from the flat run. The generated table
 *Bank partition budgets* gives each copy's shares of the cycle in the flat
 run.
