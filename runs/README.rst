@@ -50,6 +50,8 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 37    btb_bank     sign-off    +7.9       0           +7.1       0           0          6,019        ``release_run.rst``
 37    meander_btb  sign-off    +28.9      0           +8.9       0           0          3,297        ``release_run.rst``
 37    both         flat        +11.2      0           +8.5       n/a         n/a        n/a          ``release_run.rst``
+38    meander_btb  sign-off    +28.1      0           +8.9       n/a         n/a        n/a          ``top_output_minimums.rst``
+38    both         flat        +10.6      0           +8.9       n/a         n/a        n/a          ``top_output_minimums.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -96,3 +98,8 @@ standard-cell area.
 
 Run 37 is the release run, ``make signoff`` with ``--release`` on commit
 77d5052 from a clean checkout. Its figures equal those of run 36.
+
+Run 38 is the top rebuilt with a minimum delay on every path from a bank
+output, the sign-off command's timing group on it and the own flat timing
+and partition budget report on its layout with the bank of run 37. It is
+not a whole run.
