@@ -1,5 +1,4 @@
 CHECK_STAGE ?= place
-POWER_BANK ?= 0
 
 # Power is measured on a netlist with its clock tree, since a placed clock
 # net has one driver for hundreds of registers and its slew overprices them.
@@ -39,8 +38,8 @@ $(foreach level,btb_bank meander_btb,$(eval $(call check_rules,$(level))))
 # power
 # The workload runs once as RTL to find its spans, then once a span on the
 # level's placed netlist. The bank level simulates all four copies as gates
-# inside the top's RTL and measures one; the top level simulates its own
-# netlist with the banks as RTL.
+# inside the top's RTL and measures each copy from that run; the top level
+# simulates its own netlist with the banks as RTL.
 design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["bench"]["files"] if sys.argv[2] == "bench" else d["files"]))' designs/$(1).json $(2))
 top_sources = $(call design_list,meander_btb,files)
 bank_sources = $(call design_list,btb_bank,files)
@@ -48,14 +47,14 @@ bench_sources = $(call design_list,meander_btb,bench)
 macro_models = $(wildcard macros/*.sv)
 workload = +test=workload +period_ns=0.851
 
+power_copies := u_bank0 u_bank1 u_bank2 u_bank3
 power_sources_btb_bank = $(filter-out rtl/btb_bank.sv rtl/bank_%.sv,$(top_sources))
 power_sources_meander_btb = $(bank_sources)
-power_dump_btb_bank = +power_bank=$(POWER_BANK)
-power_scope_btb_bank = power_bench/bench/dut/u_bank$(POWER_BANK)
+power_dump_btb_bank = +power_banks
 power_scope_meander_btb = power_bench/bench/dut
-power_measured_btb_bank = final netlist of btb_bank as u_bank$(POWER_BANK) with all four copies at gate level and the top as RTL
+power_copy_scope = power_bench/bench/dut/$(1)
 power_measured_meander_btb = final netlist of meander_btb with the four banks as RTL
-power_limit_meander_btb = WHOLE_ONLY=1
+power_measured_copy = final netlist of btb_bank as $(1) with all four copies at gate level and the top as RTL
 
 # the kit's models are RVT only, so each flavor gets a renamed copy
 build/checks/models/cells.v: $(wildcard $(kit)/verilog/stdcell/*.v)
@@ -91,23 +90,34 @@ build/checks/$(1)/power/%.vcd: build/checks/workload/%.span build/checks/$(1)/po
 		$$(workload) $$(file <$$<) +power_vcd=$$@ $$(power_dump_$(1)) > build/checks/$(1)/power/$$*.log 2>&1 \
 		|| { tail -n 20 build/checks/$(1)/power/$$*.log; rm -f $$@; exit 1; }
 	python3 checks/power_spans.py build/checks/workload/workload.log $$* build/checks/$(1)/power/$$*.log > /dev/null
-
-power_check_$(1) = SCOPE=$$(power_scope_$(1)) FULL_VCD=build/checks/$(1)/power/full.vcd \
-	IDLE_VCD=build/checks/$(1)/power/idle.vcd REPORTS=build/checks/$(1)/power MEASURED="$$(power_measured_$(1))" \
-	$$(power_limit_$(1))
-
-$(1)-check-power: build/checks/$(1)/power/full.vcd build/checks/$(1)/power/idle.vcd
-	@$$(call check,power_ratio,$(1),build/$(1)/$(POWER_STAGE).odb,build/checks/$(1)/power/power_ratio.log,$$(power_check_$(1)))
-
-.PHONY: $(1)-check-power
 endef
 $(foreach level,btb_bank meander_btb,$(eval $(call power_rules,$(level))))
 
+# $(call power_check,LEVEL,SCOPE,FOLDER,MEASURED[,VARIABLES])
+power_check = $(call check,power_ratio,$(1),build/$(1)/$(POWER_STAGE).odb,$(3)/power_ratio.log,\
+	SCOPE=$(2) FULL_VCD=build/checks/$(1)/power/full.vcd IDLE_VCD=build/checks/$(1)/power/idle.vcd \
+	REPORTS=$(3) MEASURED="$(4)" $(5))
+
+meander_btb-check-power: build/checks/meander_btb/power/full.vcd build/checks/meander_btb/power/idle.vcd
+	@$(call power_check,meander_btb,$(power_scope_meander_btb),build/checks/meander_btb/power,$(power_measured_meander_btb),WHOLE_ONLY=1)
+
+# each copy from the same dump of the four
+define power_copy_rules
+btb_bank-check-power-$(1): build/checks/btb_bank/power/full.vcd build/checks/btb_bank/power/idle.vcd
+	@$$(call power_check,btb_bank,$$(call power_copy_scope,$(1)),build/checks/btb_bank/power/$(1),$$(call power_measured_copy,$(1)))
+
+.PHONY: btb_bank-check-power-$(1)
+endef
+$(foreach copy,$(power_copies),$(eval $(call power_copy_rules,$(copy))))
+
+btb_bank-check-power: $(foreach copy,$(power_copies),btb_bank-check-power-$(copy))
+
 checks-layout: $(foreach level,btb_bank meander_btb,$(level)-check-floorplan $(level)-check-utilization $(level)-check-vt)
-# the whole block: the top's cells and four banks counted as the measured one
+# the whole block: the top's own cells and each bank copy as measured
 checks-power: btb_bank-check-power meander_btb-check-power
-	@python3 checks/power_total.py build/checks/btb_bank/power/power_ratio.log build/checks/meander_btb/power/power_ratio.log
-.PHONY: checks-layout checks-power
+	@python3 checks/power_total.py build/checks/meander_btb/power/power_ratio.log \
+		$(foreach copy,$(power_copies),build/checks/btb_bank/power/$(copy)/power_ratio.log)
+.PHONY: btb_bank-check-power meander_btb-check-power checks-layout checks-power
 
 # bad inputs
 # Each check must fail on its own bad input, on every item planted there, and
@@ -137,10 +147,24 @@ check-bad-vt:
 busy_idle = SCOPE=power_bench/bench/dut/u_bank0 FULL_VCD=tests/cases/power_busy_full.vcd \
 	IDLE_VCD=tests/cases/power_busy_idle.vcd REPORTS=build/checks/tests MEASURED="a bad input with idle as busy as full load"
 
+# the logs of the top and three copies, without u_bank2
+missing_copy := tests/cases/power_missing_copy
+missing_copy_logs := $(foreach unit,top u_bank0 u_bank1 u_bank3,$(missing_copy)/$(unit).log)
+
+# $(call expect_total_failure,LOGS,REASON)
+expect_total_failure = mkdir -p build/checks/tests && log=build/checks/tests/power_total.log; \
+	if python3 checks/power_total.py $(1) > $$log 2>&1; \
+	then echo "power_total passed its bad input $(1)"; exit 1; fi; \
+	grep -q "^FAIL idle_power_ratio cannot evaluate: $(2)" $$log \
+		|| { echo "power_total did not fail with $(2)"; cat $$log; exit 1; }; \
+	echo "power_total fails on $(missing_copy) as it must: $(2)"
+
 check-bad-power:
 	@if python3 checks/power_spans.py tests/cases/power_no_idle.log idle; \
 	then echo "power_spans passed a log without the idle span"; exit 1; fi
 	@$(call expect_failure,power_ratio,btb_bank,tests/cases/floorplan_bank_bad.def,idle_power_ratio,$(busy_idle))
+	@$(call expect_total_failure,$(missing_copy_logs),no measurement of u_bank2)
+	@$(call expect_total_failure,$(missing_copy_logs) $(missing_copy)/u_bank1.log,u_bank1 is measured twice)
 
 checks-bad: check-bad-floorplan check-bad-utilization check-bad-vt check-bad-power check-bad-partition-budgets
 .PHONY: check-bad-floorplan check-bad-utilization check-bad-vt check-bad-power checks-bad

@@ -7,12 +7,12 @@ module power_bench;
   string dump_file;
   real   from_ns;
   real   to_ns;
-  int    bank;
 
-  // One run dumps one measured span, and only the cells of the netlist under
+  // One run dumps one measured span, and only the cells of the netlists under
   // test (depth 2 of a flat netlist), because a gate-level dump of the whole
-  // workload runs to gigabytes. The run ends with the span, since $dumpoff
-  // would add a change to X on every signal.
+  // workload runs to gigabytes. With +power_banks these are the four bank
+  // copies, so every copy is measured from the same run. The run ends with
+  // the span, since $dumpoff would add a change to X on every signal.
   initial begin
     if (!$value$plusargs("power_vcd=%s", dump_file))
       $fatal(1, "power_bench: no +power_vcd");
@@ -23,16 +23,10 @@ module power_bench;
 
     #(from_ns * 1ns);
     $dumpfile(dump_file);
-    if (!$value$plusargs("power_bank=%d", bank))
-      $dumpvars(2, bench.dut);
-    else if (bank == 0)
-      $dumpvars(2, bench.dut.u_bank0);
-    else if (bank == 1)
-      $dumpvars(2, bench.dut.u_bank1);
-    else if (bank == 2)
-      $dumpvars(2, bench.dut.u_bank2);
+    if ($test$plusargs("power_banks"))
+      $dumpvars(2, bench.dut.u_bank0, bench.dut.u_bank1, bench.dut.u_bank2, bench.dut.u_bank3);
     else
-      $dumpvars(2, bench.dut.u_bank3);
+      $dumpvars(2, bench.dut);
 
     #((to_ns - from_ns) * 1ns);
     $dumpflush;

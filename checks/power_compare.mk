@@ -5,6 +5,9 @@ include checks/checks.mk
 
 THREADS ?= 3
 LEVEL ?= btb_bank
+# the bank copy that a bank session measures
+COPY ?= u_bank0
+power_scope_btb_bank = $(call power_copy_scope,$(COPY))
 compare := build/checks/power_compare
 signoff_run = build/signoff/$(1).power
 

@@ -14,11 +14,11 @@ proc read_text {path} {
     return $text
 }
 
-# power in mW of one group of the report
-proc group_mw {report group} {
-    set pattern [format {"%s": \{[^\}]*"total": ([-+0-9.eE]+)} $group]
+# power in mW of one group of the report, its total or one part
+proc group_mw {report group {part total}} {
+    set pattern [format {"%s": \{[^\}]*"%s": ([-+0-9.eE]+)} $group $part]
     if {![regexp $pattern $report -> watts]} {
-        error "no $group power in the report"
+        error "no $group $part power in the report"
     }
     return [expr {1000.0 * $watts}]
 }
@@ -48,12 +48,14 @@ proc span_mw {span vcd} {
     report_power -format json > $folder/$span.power.json
     set report [read_text $folder/$span.power.json]
     set cells 0.0
+    set leakage 0.0
     foreach group {Sequential Combinational Clock} {
         set cells [expr {$cells + [group_mw $report $group]}]
+        set leakage [expr {$leakage + [group_mw $report $group leakage]}]
     }
-    puts [format "     %-14s %.3f mW standard cells, %.3f mW macros left out (%s)" \
-        $span $cells [group_mw $report Macro] [file tail $vcd]]
-    return $cells
+    puts [format "     %-14s %.3f mW standard cells, %.3f mW of it leakage, %.3f mW macros left out (%s)" \
+        $span $cells $leakage [group_mw $report Macro] [file tail $vcd]]
+    return [list $cells $leakage]
 }
 
 # libraries and constraints of the flow, at the slow corner
@@ -91,11 +93,12 @@ foreach pin [get_pins -hierarchical * -filter is_register_clock] {
 }
 
 puts "     measured       $env(MEASURED)"
+puts "     scope          $scope"
 puts "     corner         SS, 0.63 V, 100 C, parasitics estimated from the placement"
 puts "     clock          activity from the dump; the clock port's own net is driven from outside and carries no power here"
 if {[catch {
-    set full [span_mw full $env(FULL_VCD)]
-    set idle [span_mw idle $env(IDLE_VCD)]
+    lassign [span_mw full $env(FULL_VCD)] full full_leakage
+    lassign [span_mw idle $env(IDLE_VCD)] idle idle_leakage
 } message]} {
     item idle_power_ratio 0 "cannot evaluate: $message"
     finish
@@ -130,5 +133,7 @@ puts [format "     SRAM estimate  %d x %.0f mW = %.0f mW at full access rate, no
 puts [format "FIGURE idle_power_ratio %.4f" $ratio]
 puts [format "FIGURE full_power_mw %.3f" $full]
 puts [format "FIGURE idle_power_mw %.3f" $idle]
+puts [format "FIGURE full_leakage_mw %.3f" $full_leakage]
+puts [format "FIGURE idle_leakage_mw %.3f" $idle_leakage]
 
 finish

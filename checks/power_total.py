@@ -3,34 +3,86 @@ import re
 import sys
 
 RATIO_LIMIT = 0.15
+COPIES = ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]
+FIGURES = ["full_power_mw", "idle_power_mw", "full_leakage_mw", "idle_leakage_mw"]
 
 
-def figures(path):
+def cannot_evaluate(reason):
+    print(f"FAIL idle_power_ratio cannot evaluate: {reason}")
+    sys.exit(1)
+
+
+# the scope that a log measured and its figures
+def measurement(path):
+    scope = None
     found = {}
-    with open(path) as log:
-        for line in log:
-            match = re.fullmatch(r"FIGURE (full|idle)_power_mw ([0-9.]+)", line.strip())
-            if match:
-                found[match[1]] = float(match[2])
-    if len(found) != 2:
-        print(f"FAIL idle_power_ratio cannot evaluate: no power figures in {path}")
-        sys.exit(1)
-    return found
+    try:
+        with open(path) as log:
+            for line in log:
+                match = re.fullmatch(r" {5}scope +(\S+)", line.rstrip())
+                if match:
+                    scope = match[1]
+                match = re.fullmatch(r"FIGURE (\w+) ([0-9.]+)", line.strip())
+                if match and match[1] in FIGURES:
+                    found[match[1]] = float(match[2])
+    except OSError as error:
+        cannot_evaluate(f"{path}: {error.strerror}")
+    if scope is None:
+        cannot_evaluate(f"no scope in {path}")
+    missing = [figure for figure in FIGURES if figure not in found]
+    if missing:
+        cannot_evaluate(f"no {', '.join(missing)} in {path}")
+    if found["full_power_mw"] <= 0.0:
+        cannot_evaluate(f"full load reads {found['full_power_mw']} mW in {path}")
+    return scope, found
 
 
-# the top's own cells and four banks, each counted as the measured copy
+def row(name, full, idle, leakage):
+    share = f"{100 * leakage / idle:.0f}%" if idle > 0 else "n/a"
+    print(f"     {name:<9} {full:>9.3f} {idle:>9.3f} {100 * idle / full:>9.2f}% {leakage:>9.3f} {share:>6}")
+
+
+# The top's own cells and every bank copy, each from its own activity. A
+# copy that is missing or measured twice leaves the whole design unknown.
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: power_total.py BANK_LOG TOP_LOG")
-    bank = figures(sys.argv[1])
-    top = figures(sys.argv[2])
-    full = top["full"] + 4 * bank["full"]
-    idle = top["idle"] + 4 * bank["idle"]
+    if len(sys.argv) < 2:
+        sys.exit("usage: power_total.py TOP_LOG COPY_LOG...")
+    top_scope, top = measurement(sys.argv[1])
+    if top_scope.rsplit("/", 1)[-1] in COPIES:
+        cannot_evaluate(f"{sys.argv[1]} measured the bank copy {top_scope}, not the top")
+
+    copies = {}
+    for path in sys.argv[2:]:
+        scope, figures = measurement(path)
+        name = scope.rsplit("/", 1)[-1]
+        if name not in COPIES:
+            cannot_evaluate(f"{path} measured {scope}, which is no bank copy")
+        if name in copies:
+            cannot_evaluate(f"{name} is measured twice ({copies[name][0]} and {path})")
+        copies[name] = (path, figures)
+    missing = [name for name in COPIES if name not in copies]
+    if missing:
+        cannot_evaluate(f"no measurement of {', '.join(missing)}")
+
+    print(f"     {'unit':<9} {'full mW':>9} {'idle mW':>9} {'ratio':>10} {'leak mW':>9} {'share':>6}")
+    for name in COPIES:
+        figures = copies[name][1]
+        row(name, figures["full_power_mw"], figures["idle_power_mw"], figures["idle_leakage_mw"])
+    banks = {figure: sum(copies[name][1][figure] for name in COPIES) for figure in FIGURES}
+    row("banks", banks["full_power_mw"], banks["idle_power_mw"], banks["idle_leakage_mw"])
+    row("top", top["full_power_mw"], top["idle_power_mw"], top["idle_leakage_mw"])
+    full = top["full_power_mw"] + banks["full_power_mw"]
+    idle = top["idle_power_mw"] + banks["idle_power_mw"]
+    row("whole", full, idle, top["idle_leakage_mw"] + banks["idle_leakage_mw"])
+    print("     leakage and its share are those of the idle span")
+
     ratio = idle / full
     verdict = "PASS" if ratio <= RATIO_LIMIT else "FAIL"
     print(f"{verdict} idle_power_ratio {ratio:.4f}, idle {idle:.3f} mW of full {full:.3f} mW, "
-          f"standard cells of the top and four banks (limit {RATIO_LIMIT:.2f})")
+          f"standard cells of the top and the four bank copies (limit {RATIO_LIMIT:.2f})")
     print(f"FIGURE idle_power_ratio {ratio:.4f}")
+    print(f"FIGURE full_power_mw {full:.3f}")
+    print(f"FIGURE idle_power_mw {idle:.3f}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -807,7 +807,9 @@ full access rate. A bank's SRAMs draw 24 mW and the region SRAMs 6 mW, so
 the SRAMs draw 102 mW in all. This figure is an estimate, because the SRAM
 views are abstract. The standard cells draw 31.0 mW at full load at SS,
 measured with extracted parasitics over the sustained workload's full span
-(*Runs*, run 21): 5.98 mW in each bank and 7.13 mW in the top. A bank thus
+(*Runs*, run 21): 5.98 mW in ``u_bank0``, taken for each bank, and 7.13 mW
+in the top. The copies' own figures lie between 7% under and 3% over
+``u_bank0``'s (*Runs*, run 39, estimated parasitics). A bank thus
 draws about 30 mW, 48 mA, most of it in its SRAM rows at the die's north or
 south edge, and the block about 133 mW, 211 mA, about 3.5 mA a site.
 
@@ -841,23 +843,34 @@ the zero-bubble table, queues and counters) and for logic with slack to
 spare. LVT is used where a path needs it, and SLVT only where no other
 flavour meets a path. The final layouts need no SLVT cell.
 
-The measured figures of the final layouts (*Runs*, run 21, standard cells
-only, extracted parasitics, the workload's full and idle spans):
+The own check ``make checks-power`` measures the final netlists over the
+workload's full and idle spans, at SS with parasitics estimated from the
+placement, and counts standard cells only. Each bank copy is measured from
+its own activity in one gate-level run of the workload, in which the four
+copies stand inside the top's RTL. The top's netlist runs with the banks as
+RTL. The figures of the final layouts (*Runs*, run 39):
 
-==============================  =========  =========  =========  =========
-Item                            Bank       Top        Whole      Whole
-                                SS         SS         SS         TT
-==============================  =========  =========  =========  =========
-full load                       5.98 mW    7.13 mW    31.05 mW   38.35 mW
-idle                            0.150 mW   1.77 mW    2.37 mW    2.22 mW
-idle to full                    2.5%       24.8%      7.6%       5.8%
-leakage, full span              0.133 mW   0.076 mW   0.61 mW    0.05 mW
-==============================  =========  =========  =========  =========
+==============  ==========  ==========  ==========  ==================
+Unit            Full load   Idle        Idle/full   Leakage when idle
+==============  ==========  ==========  ==========  ==================
+``u_bank0``     5.800 mW    0.149 mW    2.57%       0.149 mW, 100%
+``u_bank1``     5.370 mW    0.148 mW    2.76%       0.148 mW, 100%
+``u_bank2``     6.000 mW    0.147 mW    2.45%       0.147 mW, 100%
+``u_bank3``     5.850 mW    0.147 mW    2.51%       0.147 mW, 100%
+four banks      23.020 mW   0.591 mW    2.57%       0.591 mW, 100%
+top             7.410 mW    2.052 mW    27.69%      0.097 mW, 5%
+whole design    30.430 mW   2.643 mW    8.69%       0.688 mW, 26%
+==============  ==========  ==========  ==========  ==================
 
-The whole design counts four banks. The top's own ratio is high because its
-clock trunk and the registers that must see a restart run while the banks
-are stopped. The idle ratio that the limit judges is the whole design's,
-which the own check ``make checks-power`` measures on the final netlists.
+The copies differ at full load because the interleave on address bits 6:5
+gives them different shares of the lookups. Over the full span's 2,400
+cycles ``u_bank1`` answers 800 lookups and ``u_bank2`` 1,599. Every
+bank clock stands still in the idle span, so a copy's idle power is its
+leakage. The top's own ratio is high because its clock trunk and the
+registers that must see a restart run while the banks are stopped. The
+limit judges the whole design's ratio. Extracted parasitics and the TT
+corner both give a lower ratio (*Runs*, run 21), so the check's figure is
+the cautious one.
 
 Sign-off power
 ~~~~~~~~~~~~~~

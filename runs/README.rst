@@ -52,6 +52,7 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 37    both         flat        +11.2      0           +8.5       n/a         n/a        n/a          ``release_run.rst``
 38    meander_btb  sign-off    +28.1      0           +8.9       n/a         n/a        n/a          ``top_output_minimums.rst``
 38    both         flat        +10.6      0           +8.9       n/a         n/a        n/a          ``top_output_minimums.rst``
+39    both         power       n/a        n/a         n/a        n/a         n/a        n/a          ``power_copies.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -103,3 +104,6 @@ Run 38 is the top rebuilt with a minimum delay on every path from a bank
 output, the sign-off command's timing group on it and the own flat timing
 and partition budget report on its layout with the bank of run 37. It is
 not a whole run.
+
+Run 39 is the own idle-to-full power check with every bank copy measured
+from its own activity, on the layouts of run 37.
