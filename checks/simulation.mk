@@ -117,5 +117,51 @@ check-bad-reset-x: $(bad)/reset/meander_btb.v $(bad)/reset/btb_bank.v $(simulati
 	then echo "the reset check passed its bad input $(bad)/reset/btb_bank.v"; exit 1; fi; \
 	$(call expect_simulation_failure,reset x on the bank,$(bad)/reset/btb_bank.check.log,'trn_done ')
 
+# assertions in the RTL
+# Each fault is planted by hand in a copy of the RTL and must fail the bench
+# run that reaches it with its own assertion and no other, while the RTL as
+# it stands passes the same run. No run of the sign-off bench makes a
+# first-level write in the cycle of a flush, so that fault runs the flush
+# test with seed 3, whose draws make one in this simulator.
+assertion_cases := assert_l1_clock_bad assert_flush_valid_bad assert_flush_edge_bad
+assertion_run_assert_l1_clock_bad := +test=workload
+assertion_run_assert_flush_valid_bad := +test=flush +seed=3
+assertion_run_assert_flush_edge_bad := +test=sets
+assertion_text_assert_l1_clock_bad := first-level row clock of set [0-9]+ way [0-9]+ rose with its write enable low
+assertion_text_assert_flush_valid_bad := first-level valid bit set after a flush
+assertion_text_assert_flush_edge_bad := flush edge F outside its bound against the FLUSH write
+
+assertions := $(simulation)/assertions
+assertion_inputs := $(top_sources) $(bench_sources) $(macro_models) build/checks/models/cells.v
+
+# $(call bench_run,RTL,PLUSARGS,LOG)
+bench_run = $(SIM_RTL) meander_btb_tb $(1) $(bench_sources) $(macro_models) build/checks/models/cells.v \
+	$(2) +period_ns=0.851 > $(3) 2>&1
+
+# $(call no_assertion,CASES,LOG)
+no_assertion = $(foreach case,$(1),! grep -Eq "$(assertion_text_$(case))" $(2) &&) true
+
+# $(call expect_assertion,CASE)
+expect_assertion = folder=$(assertions)/$(1); run="$(assertion_run_$(1))"; \
+	rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
+	patch -s -p1 -d $$folder < tests/cases/$(1).patch || { echo "tests/cases/$(1).patch does not apply to rtl/"; exit 1; }; \
+	$(call bench_run,$(top_sources),$$run,$$folder/as_is.log) \
+		&& tail -n 1 $$folder/as_is.log | grep -q '^BENCH PASS' && $(call no_assertion,$(assertion_cases),$$folder/as_is.log) \
+		|| { tail -n 20 $$folder/as_is.log; echo "the RTL as it stands does not pass $$run"; exit 1; }; \
+	if $(call bench_run,$(patsubst rtl/%,$$folder/rtl/%,$(top_sources)),$$run,$$folder/fault.log); \
+	then echo "$(1) passes $$run"; exit 1; fi; \
+	grep -Eq "$(assertion_text_$(1))" $$folder/fault.log \
+		|| { tail -n 20 $$folder/fault.log; echo "$(1) does not fail $$run with its assertion"; exit 1; }; \
+	$(call no_assertion,$(filter-out $(1),$(assertion_cases)),$$folder/fault.log) \
+		|| { echo "$(1) also fails another assertion in $$run"; exit 1; }; \
+	bench=$$(grep -q '^BENCH PASS' $$folder/fault.log && echo "pass" || echo "fail"); \
+	echo "$(1) fails $$run with its assertion, and the bench's own checks $$bench:"; \
+	grep -Em 1 "$(assertion_text_$(1))" $$folder/fault.log
+
+check-bad-assertions: $(foreach case,$(assertion_cases),tests/cases/$(case).patch) $(assertion_inputs)
+	@$(call need,SIM_RTL)$(call expect_assertion,assert_l1_clock_bad)
+	@$(call expect_assertion,assert_flush_valid_bad)
+	@$(call expect_assertion,assert_flush_edge_bad)
+
 .PHONY: btb_bank-scan-shift meander_btb-scan-shift scan-shift btb_bank-reset-x meander_btb-reset-x reset-x meander_btb-reset-x-rtl \
-	check-bad-scan-shift check-bad-reset-x
+	check-bad-scan-shift check-bad-reset-x check-bad-assertions

@@ -927,4 +927,13 @@ the flush edge F               cleared every entry, so the next
                                replacement after a flush depended on writes
                                that the ports cannot show (the bench had
                                to stop the window stream before a flush)
+assertions in the RTL          the review of release 1.0 asked for checks
+                               that the bench cannot make at the ports: no
+                               first-level row clock rises while its write
+                               enable is low, a flush leaves every
+                               first-level valid bit clear, also one
+                               written in its cycle, and edge F keeps its
+                               bound (*Meander-BTB interface*, "Sweep and
+                               flush"). Synthesis drops assertions, so no
+                               logic is added.
 =============================  ===========================================

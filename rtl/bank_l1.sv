@@ -62,6 +62,12 @@ module bank_l1 #(
         line <= write_line;
 
       assign row_line[s][w] = line;
+
+      // The row clock rises only at an edge of clk before which the gate
+      // latched a high write enable or scan_en. An unknown enable, as before
+      // the first reset in a four-state simulation, is not judged.
+      assert property (@(posedge row_clk) row_write[s][w] !== 1'b0 || scan_en !== 1'b0)
+        else $error("first-level row clock of set %0d way %0d rose with its write enable low", s, w);
     end
   end
 
@@ -78,6 +84,10 @@ module bank_l1 #(
       end
     end
   end
+
+  // a flush clears every valid bit, also one written in its cycle
+  assert property (@(posedge clk) flush |=> valid == '0)
+    else $error("first-level valid bit set after a flush");
 
   // read ports
   for (genvar p = 0; p < 2; p++) begin : g_read

@@ -93,6 +93,12 @@ module btb_csr (
     else
       flush_start <= flush_write;
 
+  // Edge F samples flush_start. It is the fourth edge from the first that
+  // samples the request high and the first after the acknowledge rises,
+  // which bounds F against the completion of the write.
+  assert property (@(posedge clk) flush_start |-> $past(req, 3) && !$past(req, 4) && $rose(ack))
+    else $error("flush edge F outside its bound against the FLUSH write");
+
   // event counters
   assign increment[4] = {1'b0, ev_window};
   assign increment[5] = {1'b0, ev_zbt_hit};
