@@ -82,16 +82,18 @@ btb_bank-abstract: $(btb_bank_VIEWS)
 .PHONY: btb_bank-abstract
 
 # hand-off
-# Every view is written from the final layout of its level, and each
-# corner's timing view in a session of its own. The partition's views that
-# the top's own layout reads stay under build/btb_bank/abstract.
+# The netlist, GDS and LEF are written from the final layout of each level.
+# The SPEF of each corner is the sign-off command's, and each corner's
+# Liberty view is written from it in a session of its own. The partition's
+# views that the top's own layout reads stay under build/btb_bank/abstract.
 HANDOFF := build/handoff
 handoff_views = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
-handoff_layout = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).gds \
+handoff_layout = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).gds \
 	$(if $(handoff_layout_inputs_$(1)),$(HANDOFF)/$(1)/$(1)_alone.gds)
+handoff_spef = $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
 handoff_sdc = $(foreach mode,func shift,$(HANDOFF)/$(1)/$(1).$(mode).sdc)
 handoff_pins = $(HANDOFF)/$(1)/$(1).pins.csv
-handoff_groups := views layout sdc pins
+handoff_groups := views layout spef sdc pins
 
 # the final stage writes the final DEF and GDS beside its database
 $(foreach level,$(LEVELS),$(eval build/$(level)/final.def build/$(level)/final.gds: build/$(level)/finish.odb))
@@ -104,13 +106,39 @@ handoff_layout_inputs_meander_btb := build/btb_bank/final.gds
 pin_order_btb_bank := --edges north --start middle
 pin_order_meander_btb := --edges west east --start end
 
+# sign-off extraction
+# The hand-off SPEF and Liberty views come from the sign-off command's own
+# extraction, in a run of its parasitics alone ahead of the whole runs, so
+# that the whole runs can compare the committed views with them. The top's
+# configuration names the bank's hand-off views, so the bank's come first.
+signoff_extraction = $(foreach corner,$(CORNERS),build/signoff/$(1).parasitics/parasitics/$(corner).spef)
+extraction_reads_meander_btb := $(foreach corner,$(CORNERS),$(HANDOFF)/btb_bank/btb_bank_$(corner).lib)
+
+define extraction_rules
+build/signoff/stamps/$(1)_parasitics.sum: build/$(1)/finish.odb $(extraction_reads_$(1)) FORCE
+	@$$(call stamp,$$@,signoff/$(1).toml signoff/$(1).limits.toml build/$(1)/final.def build/$(1)/final.gds \
+		$(extraction_reads_$(1)))
+
+$(call signoff_extraction,$(1)) &: build/signoff/stamps/$(1)_parasitics.sum
+	signoff run signoff/$(1).toml --only parasitics -j 4 --out build/signoff/$(1).parasitics
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call extraction_rules,$(level))))
+
+# the top's views take the bank's hand-off views, as its sign-off does
+handoff_blocks_meander_btb := $(foreach corner,$(CORNERS),$(HANDOFF)/btb_bank/btb_bank_$(corner).lib)
+handoff_block_views_meander_btb := BLOCK_VIEWS=$(HANDOFF)/btb_bank
+
 # $(call handoff_view_rules,LEVEL,CORNER)
 define handoff_view_rules
-build/$(1)/stamps/handoff_views_$(2).sum: build/$(1)/finish.odb FORCE
-	@$$(call stamp,$$@,flow/stages/abstract.tcl $$(call level_inputs,$(1)) $$<)
+build/$(1)/stamps/handoff_views_$(2).sum: build/$(1)/finish.odb build/signoff/$(1).parasitics/parasitics/$(2).spef \
+		$(handoff_blocks_$(1)) FORCE
+	@$$(call stamp,$$@,flow/stages/abstract.tcl $$(call level_inputs,$(1)) $$< build/signoff/$(1).parasitics/parasitics/$(2).spef \
+		$(handoff_blocks_$(1)))
 
 $(HANDOFF)/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),$(HANDOFF)/$(1)/$(1).lef) &: build/$(1)/stamps/handoff_views_$(2).sum
 	$$(call layout_stage,$(1),abstract,CORNER=$(2) SOURCE=finish OUTPUT=$(HANDOFF)/$(1) \
+		SPEF=build/signoff/$(1).parasitics/parasitics/$(2).spef $(handoff_block_views_$(1)) \
 		GENERATOR="make handoff with flow/stages/abstract.tcl from the final layout of $(1)",_handoff_$(2))
 endef
 
@@ -121,6 +149,9 @@ build/$(1)/stamps/handoff.sum: build/$(1)/finish.odb $$(handoff_layout_inputs_$(
 
 $$(call handoff_layout,$(1)) &: build/$(1)/stamps/handoff.sum
 	$$(call layout_stage,$(1),handoff,OUTPUT=$(HANDOFF)/$(1))
+
+$(HANDOFF)/$(1)/$(1)_%.spef: build/signoff/$(1).parasitics/parasitics/%.spef
+	mkdir -p $$(dir $$@) && cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
 	mkdir -p $$(dir $$@) && cp $$< $$@

@@ -38,10 +38,14 @@ east edges.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from their final layouts
-under ``build/handoff/<level>/``. The chip needs the views of
-``meander_btb``. Those of ``btb_bank`` serve chip assembly, if it merges
-the banks itself, and flat timing across both levels.
+``make handoff`` builds the views of both levels under
+``build/handoff/<level>/``. The GDS, netlist, LEF and pin table are written
+from each level's final layout. The SPEF and the Liberty views come from the
+sign-off command's extraction of that layout, which a run of its parasitics
+alone makes ahead of the level's whole run, so that the whole run can
+compare the committed views with them. The chip needs the views of ``meander_btb``. Those of ``btb_bank``
+serve chip assembly, if it merges the banks itself, and flat timing across
+both levels.
 
 =============================  ===================  ==========================================
 View                           Levels               Use by the chip
@@ -55,11 +59,11 @@ GDS of the assembled design    ``meander_btb``      the whole block with the fou
 LEF abstract                   both                 outline, signal pins, supply pins and
                                                     obstructions, for placement and routing
 Liberty at SS, TT and FF       both                 timing of the block as a macro, written
-                                                    from the final extracted layout
+                                                    from the sign-off SPEF of its corner
 Verilog netlist                both                 the final netlist, with scan chains and
                                                     clock trees, for simulation and timing
-SPEF                           both                 extracted parasitics, one file for each
-                                                    RC corner of the kit, which has one
+SPEF at SS, TT and FF          both                 the parasitics that sign-off timed at
+                                                    each corner
 SDC for ``func`` and           both                 the block's own constraints, with the
 ``shift``                                           budgets of its ports
 pin table                      both                 pin order, edge, layer and position of
@@ -70,21 +74,63 @@ manifest                       both                 every file with its size, SH
 
 The Liberty views are written without the driving cells of the block's own
 constraints, because the chip times the ports with its own drivers, and a
-driving cell on the clock port would be counted into every arc. The top's
-netlist instantiates the banks as ``u_bank0`` to ``u_bank3``. A flat
-analysis reads both netlists, the top's SPEF once and the bank's SPEF once
-for each instance.
+driving cell on the clock port would be counted into every arc. Each corner's
+view is written in a session of its own, since with several corners loaded
+the fast view would take the slow corner's delays. The top's views read the
+bank's hand-off views for the four bank instances.
 
-The SRAMs (``fakeram7_128x64`` in the banks and ``fakeram7_256x34`` in the
-top) have abstract views only. They are empty cells, known by their LEF,
-in every GDS, so the chip must take their layouts from its memory views.
-Their timing is typical only and their power an estimate.
+Sign-off extracts with one set of RC rules for the kit, so the three SPEF
+files of a level hold the same parasitics, under the name of each corner that
+was timed. The top's SPEF holds the top's own nets only. The banks are
+macros at that level, so no bank net is in it, and the banks' pins appear
+only as the ends of the top's nets. The top's netlist instantiates the banks
+as ``u_bank0`` to ``u_bank3``. A flat analysis reads both netlists, the
+top's SPEF once and the bank's SPEF once for each instance, with the
+instance as its path.
+
+On the layouts of run 37 (*Runs*), the nets of the bank's SPEF hold 83.0 pF
+in the sign-off command's extraction and 89.6 pF in the layout flow's own,
+which now serves only the flow. The views of each level therefore come from
+two extractions:
+
+=================================  ================================  ================================
+Views                              Parasitics                        Read by
+=================================  ================================  ================================
+bank views before fill             layout flow, at the ECO stage     the top's layout flow
+                                   (``build/btb_bank/abstract``)
+hand-off Liberty and SPEF          sign-off, final layout of each    the chip, and the top's sign-off
+                                   level                             (the bank's Liberty)
+=================================  ================================  ================================
+
+The top's sign-off run reads the bank's hand-off Liberty views. The top's
+layout was made with the views written before fill. Both sets were measured
+on the layouts of run 37 with the sign-off command's timing checks of the
+top, run 40 with the views before fill and run 41 with the hand-off views.
+Both pass, and the worst slack of each mode and corner is the same, because
+the worst paths lie in the top.
+
+=======  ======  ==============  ==============  ============  ============
+Mode     Corner  Setup, run 40   Setup, run 41   Hold, run 40  Hold, run 41
+=======  ======  ==============  ==============  ============  ============
+func     SS      +28.9 ps        +28.9 ps        +28.9 ps      +28.9 ps
+func     TT      +143.0 ps       +143.0 ps       +14.8 ps      +14.8 ps
+func     FF      +202.9 ps       +202.9 ps       +8.9 ps       +8.9 ps
+shift    SS      +151.3 ps       +151.3 ps       +28.9 ps      +28.9 ps
+shift    TT      +384.9 ps       +384.9 ps       +14.8 ps      +14.8 ps
+shift    FF      +513.3 ps       +513.3 ps       +8.9 ps       +8.9 ps
+=======  ======  ==============  ==============  ============  ============
+
+The paths that start or end at a bank pin move by up to 6.1 ps of hold and
+26.7 ps of setup. The least slack among them is the hold of a bank output at
+FF, +42.5 ps in run 41 against +44.7 ps in run 40. The minimum period of
+the bank's clock pin at SS falls from 847.8 to 839.8 ps, so its margin at
+the top rises from +3.2 to +11.2 ps.
 
 The LEF and Liberty views and the pin tables of both levels are also
 committed under ``views/``, each with its generator named in its first
 line. ``make views`` refreshes them from the built files after a new final
-layout, and the sign-off command checks that the committed views equal
-those built from the layout that it signs off.
+layout, and each level's whole sign-off run checks that the committed
+views equal those built.
 
 ``make handoff`` reads the assembled GDS back (``checks/gds_readback.py``).
 Every cell has a layout except the two SRAM abstracts, which are listed.
@@ -94,12 +140,8 @@ The merge keeps the bank's copies of the kit's cells and vias under names
 with a ``$1`` suffix (152 cells), and the check shows that each equals the
 top's cell of the same name.
 
-The SPEF comes from the layout flow's extraction. Its total net capacitance
-for the bank is 89.8 pF, against 83.0 pF in the sign-off command's
-extraction of the same layout, so timing from the hand-off SPEF is a little
-pessimistic. The SDC files source the sign-off command's helper for port
-delays at the mean clock arrival, so that command must be installed where
-they are read.
+The SDC files source the sign-off command's helper for port delays at the
+mean clock arrival, so that command must be installed where they are read.
 
 Port budgets
 ------------

@@ -4,6 +4,13 @@ source flow/stages/open.tcl
 # one corner a session, or the views share the slow corner's clock to output
 set corner $::env(CORNER)
 set source $::env(SOURCE)
+
+# a level that holds partitions may take their views from another folder
+if {[info exists ::env(BLOCK_VIEWS)]} {
+    foreach name [array names block_lib_files] {
+        set block_lib_files($name) [lmap path $block_lib_files($name) {file join $::env(BLOCK_VIEWS) [file tail $path]}]
+    }
+}
 read_libraries [list $corner]
 read_db $build/$source.odb
 
@@ -26,8 +33,13 @@ set output_file [open $constraints w]
 puts $output_file [join [lsearch -all -inline -not -glob $text "set_driving_cell *"] \n]
 close $output_file
 
+# The hand-off views read the parasitics that sign-off timed. The
+# partition's views for the top's own layout keep the flow's extraction.
 source $rc_file
-if {$source in {route eco finish}} {
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    report_parasitic_annotation
+} elseif {$source in {route eco finish}} {
     extract_parasitics -for_timing -ext_model_file $extraction_rules
 } else {
     estimate_parasitics -placement

@@ -4,13 +4,11 @@ source flow/stages/open.tcl
 set output $::env(OUTPUT)
 file mkdir $output
 
-# netlist and parasitics of the final layout
-# The kit has one set of extraction rules, so one SPEF serves every corner.
+# netlist of the final layout
+# The parasitics are the sign-off command's, which make copies beside it.
 read_libraries [list $flow_corner]
 read_db $build/finish.odb
 write_verilog $output/$design.v
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $output/$design.spef
 
 # The GDS is the final DEF merged with the cells' layouts, the partitions'
 # layouts too. A level that holds partitions also gets its own layout alone,
