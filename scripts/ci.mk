@@ -1,6 +1,6 @@
 # CI runs these steps in order and counts each as passed or failed
 CI_STEPS := ci-lock ci-bench-btb_bank ci-bench-meander_btb ci-mutants-btb_bank ci-mutants-meander_btb eco flow-gate ci-early-btb_bank ci-early-meander_btb \
-	btb_bank-equiv meander_btb-equiv checks-layout checks-bad check-bad-flow-gate
+	btb_bank-equiv meander_btb-equiv checks-layout checks-bad check-bad-flow-gate check-bad-assertions
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
