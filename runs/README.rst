@@ -53,6 +53,8 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 38    meander_btb  sign-off    +28.1      0           +8.9       n/a         n/a        n/a          ``top_output_minimums.rst``
 38    both         flat        +10.6      0           +8.9       n/a         n/a        n/a          ``top_output_minimums.rst``
 39    both         power       n/a        n/a         n/a        n/a         n/a        n/a          ``power_copies.rst``
+40    meander_btb  sign-off    +28.9      0           +8.9       n/a         n/a        n/a          integration notes
+41    meander_btb  sign-off    +28.9      0           +8.9       n/a         n/a        n/a          integration notes
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -107,3 +109,9 @@ not a whole run.
 
 Run 39 is the own idle-to-full power check with every bank copy measured
 from its own activity, on the layouts of run 37.
+
+Runs 40 and 41 are the sign-off command's timing group on the top of run 37,
+with the bank's views written before fill (40) and with the bank's hand-off
+views written from the sign-off extraction (41). The worst slack of every
+mode and corner is the same in both. *Meander-BTB integration notes*,
+"Hand-off views", gives the table.
