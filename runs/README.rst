@@ -113,5 +113,5 @@ from its own activity, on the layouts of run 37.
 Runs 40 and 41 are the sign-off command's timing group on the top of run 37,
 with the bank's views written before fill (40) and with the bank's hand-off
 views written from the sign-off extraction (41). The worst slack of every
-mode and corner is the same in both. *Meander-BTB integration notes*,
+mode and corner is the same in both. *Meander-BTB integration*,
 "Hand-off views", gives the table.
