@@ -36,6 +36,14 @@ module bank_l1 #(
   logic [SETS-1:0][L1_WAYS-1:0]          valid;
   logic [SETS-1:0][WAY_BITS-1:0]         pointer;
 
+  // The assertions judge from the first edge of the first reset on, since a
+  // simulation may start from any state. Nothing else reads this flag.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      checked <= 1'b1;
+
   logic                 write_valid;
   logic                 write_enable;
   logic [4:0]           write_set;
@@ -64,9 +72,9 @@ module bank_l1 #(
       assign row_line[s][w] = line;
 
       // The row clock rises only at an edge of clk before which the gate
-      // latched a high write enable or scan_en. An unknown enable, as before
-      // the first reset in a four-state simulation, is not judged.
-      assert property (@(posedge row_clk) row_write[s][w] !== 1'b0 || scan_en !== 1'b0)
+      // latched a high write enable or scan_en. An unknown enable is not
+      // judged.
+      assert property (@(posedge row_clk) disable iff (!checked) row_write[s][w] !== 1'b0 || scan_en !== 1'b0)
         else $error("first-level row clock of set %0d way %0d rose with its write enable low", s, w);
     end
   end
@@ -86,7 +94,7 @@ module bank_l1 #(
   end
 
   // a flush clears every valid bit, also one written in its cycle
-  assert property (@(posedge clk) flush |=> valid == '0)
+  assert property (@(posedge clk) disable iff (!checked) flush |=> valid == '0)
     else $error("first-level valid bit set after a flush");
 
   // read ports

@@ -49,6 +49,14 @@ module btb_csr (
   logic                       count_clk;
   logic [31:0]                read_data;
 
+  // The assertion judges from the first edge of the first reset on, since a
+  // simulation may start from any state. Nothing else reads this flag.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checked <= 1'b1;
+
   // request from the AHB side
   btb_sync u_req_sync (
     .clk (clk),
@@ -96,7 +104,7 @@ module btb_csr (
   // Edge F samples flush_start. It is the fourth edge from the first that
   // samples the request high and the first after the acknowledge rises,
   // which bounds F against the completion of the write.
-  assert property (@(posedge clk) flush_start |-> $past(req, 3) && !$past(req, 4) && $rose(ack))
+  assert property (@(posedge clk) disable iff (!checked) flush_start |-> $past(req, 3) && !$past(req, 4) && $rose(ack))
     else $error("flush edge F outside its bound against the FLUSH write");
 
   // event counters
