@@ -232,9 +232,14 @@ A flush is started by writing 1 to ``FLUSH``. It takes effect at one rising
 edge F of ``clk``. Every window transferred in cycle F or earlier and not
 reported in cycle F or earlier is reported in its due cycle as agreeing,
 without its bank results. A report in cycle F is made as without a flush.
-At edge F every zero-bubble entry and all first-level valid bits are
-cleared, the table's round-robin pointer returns to 0, and the
-queued and in-flight training is dropped. The sweep of every bank starts,
+At edge F every zero-bubble entry is cleared, the table's round-robin
+pointer returns to 0, and the queued and in-flight training is dropped.
+The banks clear every first-level valid bit two edges later, at edge
+*f*\ +1 of "Bank timing" with *f* = F+1, and no window transferred after F
+sees a line from before the flush. A flush leaves the
+first-level round-robin pointers where they are. A fill whose way was chosen
+in cycle F is not written, but in a set whose ways were all valid it still
+advances that set's pointer. The sweep of every bank starts,
 and no zero-bubble write, fill or training write-back is made from edge F
 until the last sweep has ended. The window stream is not interrupted: the
 window after the last one transferred continues from its T2, as without a
