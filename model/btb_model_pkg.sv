@@ -441,10 +441,16 @@ package btb_model_pkg;
 
   typedef struct {
     bit    l1_hit;
+    int    l1_way;
+    // the way was replaced at the edge after the read
+    bit    l1_replaced;
     line_t l1_line;
     bit    l2_checked;
     bit    l2_hit;
     line_t l2_line;
+    // a miss that may still see the line of a training in flight
+    bit    l1_stale_hit;
+    line_t l1_stale_line;
   } result_t;
 
   typedef struct {
@@ -618,6 +624,16 @@ package btb_model_pkg;
     string           errors [$];
     int              coverage [string];
 
+    // a training invalidates the first level at an edge that the ports do
+    // not show, so lookups until it settles may still hit the old line
+    line_t           stale_line [L1_SETS][L1_WAYS];
+    int              stale_until [L1_SETS][L1_WAYS];
+
+    // from the cycle after edge F the bank holds the flush and then clears
+    // its valid bits, so a fill chosen from then on takes no way and moves
+    // no round-robin pointer
+    int              flush_from;
+
     function new(int number);
       index = number;
       first = new();
@@ -646,6 +662,14 @@ package btb_model_pkg;
       fills.delete();
       sweep_first = -1;
       sweep_last = -2;
+      flush_from = -1;
+      forget_stale();
+    endfunction
+
+    function void forget_stale();
+      for (int s = 0; s < L1_SETS; s++)
+        for (int w = 0; w < L1_WAYS; w++)
+          stale_until[s][w] = -1;
     endfunction
 
     function void start_sweep(int first_edge);
@@ -656,6 +680,8 @@ package btb_model_pkg;
 
     function void flush(int edge_number);
       first.clear_valid();
+      forget_stale();
+      flush_from = -1;
       foreach (fills[i])
         fills[i].dropped = 1'b1;
       deferred_valid = 1'b0;
@@ -693,6 +719,11 @@ package btb_model_pkg;
       tag = l1_tag_of(fills[i].pc);
       ahead_way = -1;
       fills[i].chosen = 1'b1;
+      if (flush_from >= 0 && x >= flush_from) begin
+        fills[i].dropped = 1'b1;
+        count("fill_dropped_flush");
+        return;
+      end
       foreach (fills[j])
         if (fills[j].read_edge == fills[i].read_edge - 1 && fills[j].chosen && !fills[j].dropped)
           if (l1_set_of(fills[j].pc) == s) begin
@@ -736,6 +767,10 @@ package btb_model_pkg;
         if (fills[i].read_edge + 5 == x && fills[i].chosen && !fills[i].dropped) begin
           bit [4:0] s;
           s = l1_set_of(fills[i].pc);
+          for (int k = 0; k < 2; k++)
+            if (first.valid[s][fills[i].way] && now[k].valid && now[k].result.l1_hit &&
+                now[k].result.l1_way == fills[i].way && l1_set_of(now[k].pc) == s)
+              now[k].result.l1_replaced = 1'b1;
           first.line[s][fills[i].way] = fills[i].line;
           first.line[s][fills[i].way].tag = l1_tag_of(fills[i].pc);
           first.valid[s][fills[i].way] = 1'b1;
@@ -794,6 +829,14 @@ package btb_model_pkg;
           int w;
           w = first.find(now[k].pc);
           now[k].result.l1_hit = w >= 0;
+          now[k].result.l1_way = w;
+          if (w < 0)
+            for (int v = 0; v < L1_WAYS; v++)
+              if (stale_until[l1_set_of(now[k].pc)][v] >= x &&
+                  stale_line[l1_set_of(now[k].pc)][v].tag == l1_tag_of(now[k].pc)) begin
+                now[k].result.l1_stale_hit = 1'b1;
+                now[k].result.l1_stale_line = stale_line[l1_set_of(now[k].pc)][v];
+              end
           if (w >= 0) begin
             now[k].result.l1_line = first.line[l1_set_of(now[k].pc)][w];
             if (first.from_deferred[l1_set_of(now[k].pc)][w])
@@ -805,7 +848,12 @@ package btb_model_pkg;
         count("same_bank_window");
     endfunction
 
-    function void train(bit remove, pc_t pc, bit [2:0] kind, bit [7:0] region, bit [11:0] target_lo);
+    function void train(int x, bit remove, pc_t pc, bit [2:0] kind, bit [7:0] region, bit [11:0] target_lo);
+      for (int w = 0; w < L1_WAYS; w++)
+        if (first.valid[l1_set_of(pc)][w] && first.line[l1_set_of(pc)][w].tag == l1_tag_of(pc)) begin
+          stale_line[l1_set_of(pc)][w] = first.line[l1_set_of(pc)][w];
+          stale_until[l1_set_of(pc)][w] = x + TRAIN_SETTLE;
+        end
       if (remove)
         second.remove(pc);
       else if (second.update(pc, kind, region, target_lo))
@@ -845,13 +893,25 @@ package btb_model_pkg;
     window_t table_window;
   } option_t;
 
+  // the first-level read whose region pointer gave a corrected target
   typedef struct {
-    bit      valid;
-    int      count;
-    option_t option [2];
-    int      chosen;
-    int      lookup_cycle;
-    bit      corrected;
+    bit       valid;
+    int       bank;
+    int       set;
+    int       way;
+    int       lookup;
+    int       slot;
+    bit [7:0] region;
+  } region_read_t;
+
+  typedef struct {
+    bit           valid;
+    int           count;
+    option_t      option [2];
+    int           chosen;
+    int           lookup_cycle;
+    bit           corrected;
+    region_read_t source;
   } issue_t;
 
   typedef struct {
@@ -878,6 +938,8 @@ package btb_model_pkg;
     bit        block;
     bit        mandatory;
     decision_t normal;
+    bit        has_stale;
+    decision_t stale;
   } report_t;
 
   typedef struct {
@@ -972,6 +1034,14 @@ package btb_model_pkg;
     int                   coverage [string];
     bit                   debug;
 
+    // region bits of first-level reads that showed at the ports, by bank,
+    // set, way, lookup and slot: the bits seen at 1 and the bits seen at 0
+    bit [7:0]             region_ones [BANKS][L1_SETS][L1_WAYS][2][2];
+    bit [7:0]             region_zeros [BANKS][L1_SETS][L1_WAYS][2][2];
+    // block A decided at the first level by a line that a fill replaced at
+    // the next edge, by bank, set and way
+    int                   replaced_read [BANKS][L1_SETS][L1_WAYS];
+
     function new();
       for (int b = 0; b < BANKS; b++)
         bank[b] = new(b);
@@ -993,6 +1063,7 @@ package btb_model_pkg;
       no_issue.chosen = 0;
       no_issue.lookup_cycle = 0;
       no_issue.corrected = 1'b0;
+      no_issue.source = '{default: 0};
       for (int k = 0; k < 2; k++) begin
         no_issue.option[k].window = '0;
         no_issue.option[k].zbt_hit = 1'b0;
@@ -1016,6 +1087,8 @@ package btb_model_pkg;
         no_report.normal.decision[k].agree = 1'b0;
         no_report.normal.decision[k].bank = '0;
       end
+      no_report.has_stale = 1'b0;
+      no_report.stale = no_report.normal;
       no_write.valid = 1'b0;
       no_write.cycle = 0;
       no_write.seq = 0;
@@ -1036,6 +1109,8 @@ package btb_model_pkg;
       no_record.reported = 1'b0;
       for (int k = 0; k < 2; k++) begin
         no_record.result[k].l1_hit = 1'b0;
+        no_record.result[k].l1_way = 0;
+        no_record.result[k].l1_replaced = 1'b0;
         no_record.result[k].l1_line = '0;
         no_record.result[k].l2_checked = 1'b0;
         no_record.result[k].l2_hit = 1'b0;
@@ -1175,6 +1250,8 @@ package btb_model_pkg;
     // or earlier and reported after cycle F agrees.
     function void flush_edge(int f);
       flush_at = f;
+      for (int b = 0; b < BANKS; b++)
+        bank[b].flush_from = f + 1;
     endfunction
 
     function bit forced(int r, int x);
@@ -1307,10 +1384,10 @@ package btb_model_pkg;
           region_interval(x, x + TRAIN_SETTLE, 1'b1);
         end else
           count("region_kept");
-        bank[bank_of(pc)].train(1'b0, pc, kind, p, target[11:0]);
+        bank[bank_of(pc)].train(x, 1'b0, pc, kind, p, target[11:0]);
         count("train_update");
       end else begin
-        bank[bank_of(pc)].train(1'b1, pc, kind, 8'd0, 12'd0);
+        bank[bank_of(pc)].train(x, 1'b1, pc, kind, 8'd0, 12'd0);
         count("train_remove");
       end
       trainings.push_back(log);
@@ -1382,10 +1459,14 @@ package btb_model_pkg;
     endfunction
 
     function decision_t decide(int r);
+      return decide_results(r, record[r].result[0], record[r].result[1]);
+    endfunction
+
+    function decision_t decide_results(int r, result_t result_a, result_t result_b);
       decision_t d;
       bit both_first;
-      d.decision[0] = decide_block(record[r].result[0], record[r].window.a, record[r].window.start[2:0]);
-      d.decision[1] = decide_block(record[r].result[1], record[r].window.b, record[r].window.middle[2:0]);
+      d.decision[0] = decide_block(result_a, record[r].window.a, record[r].window.start[2:0]);
+      d.decision[1] = decide_block(result_b, record[r].window.b, record[r].window.middle[2:0]);
       both_first = d.decision[0].level == 1 && d.decision[1].level == 1;
       d.redirect = 1'b0;
       d.block = 1'b0;
@@ -1398,6 +1479,29 @@ package btb_model_pkg;
         d.block = 1'b1;
       end
       return d;
+    endfunction
+
+    function region_read_t region_read(int r, int k, block_decision_t bd);
+      region_read_t x;
+      pc_t          pc;
+      pc = k == 0 ? record[r].window.start : record[r].window.middle;
+      x.valid = 1'b1;
+      x.bank = bank_of(pc);
+      x.set = l1_set_of(pc);
+      x.way = record[r].result[k].l1_way;
+      x.lookup = k;
+      x.slot = bd.bank.slot;
+      x.region = bd.bank.region;
+      return x;
+    endfunction
+
+    function void cover_region(region_read_t x);
+      bit [7:0] ones;
+      bit [7:0] zeros;
+      ones = region_ones[x.bank][x.set][x.way][x.lookup][x.slot];
+      zeros = region_zeros[x.bank][x.set][x.way][x.lookup][x.slot];
+      region_ones[x.bank][x.set][x.way][x.lookup][x.slot] = ones | x.region;
+      region_zeros[x.bank][x.set][x.way][x.lookup][x.slot] = zeros | ~x.region;
     endfunction
 
     function void cover_decision(int r, decision_t d);
@@ -1422,6 +1526,19 @@ package btb_model_pkg;
         count("unchecked_keeps_prediction");
       if (d.redirect && record[r].zbt_hit)
         count("redirect_of_table_window");
+
+      if (!record[r].loose && d.decision[0].level == 1 && record[r].result[0].l1_replaced) begin
+        pc_t pc;
+        pc = record[r].window.start;
+        replaced_read[bank_of(pc)][l1_set_of(pc)][record[r].result[0].l1_way]++;
+        count("first_level_read_before_replacement");
+      end
+
+      // an agreement compares the region pointer of each taken block
+      if (!record[r].loose && !d.redirect)
+        for (int k = 0; k < 2; k++)
+          if (d.decision[k].level == 1 && d.decision[k].bank.taken)
+            cover_region(region_read(r, k, d.decision[k]));
     endfunction
 
     function void act(int r, decision_t d, int x);
@@ -1455,6 +1572,9 @@ package btb_model_pkg;
       corrected.count = n;
       corrected.lookup_cycle = x;
       corrected.corrected = 1'b1;
+      // the corrected target shows the redirecting line's region pointer
+      if (!record[r].loose && bd.level == 1 && bd.bank.taken)
+        corrected.source = region_read(r, d.block, bd);
       table_write = no_write;
       table_write.valid = 1'b1;
       table_write.cycle = x;
@@ -1573,6 +1693,8 @@ package btb_model_pkg;
         bump(CNT_ZBT_HITS, 1'b1);
       if (o.entry >= 0)
         keep_open(o.entry, o.possibility);
+      if (issue.corrected && issue.source.valid)
+        cover_region(issue.source);
       if (issue.corrected && table_write.valid && table_write.chosen < 0 && table_write.cycle == c)
         table_write.chosen = o.region_choice;
     endfunction
@@ -1637,6 +1759,11 @@ package btb_model_pkg;
         bump(p == 0 ? CNT_REDIRECTS_L1 : CNT_REDIRECTS_L2, 1'b1);
         count("loose_redirect");
         act(e.seq % RECORDS, e.normal, cycle);
+      end else if (e.has_stale && e.stale.redirect && e.stale.block == o.chk_block[p]) begin
+        // the lookup hit the line that a training in flight invalidates later
+        bump(p == 0 ? CNT_REDIRECTS_L1 : CNT_REDIRECTS_L2, 1'b1);
+        count("loose_redirect_stale_line");
+        act(e.seq % RECORDS, e.stale, cycle);
       end else
         error($sformatf("win_chk%0d redirects id %0d at block %0d, expected agreement%s", p + 1, e.id,
                         o.chk_block[p], e.normal.redirect ? $sformatf(" or block %0d on win_chk%0d", e.normal.block,
@@ -1706,9 +1833,19 @@ package btb_model_pkg;
       e.seq = record[r].seq;
       e.id = record[r].id;
       e.mandatory = mandatory;
-      if (record[r].predictor)
+      if (record[r].predictor) begin
+        result_t results [2];
         e.normal = decide(r);
-      else
+        results = record[r].result;
+        for (int k = 0; k < 2; k++)
+          if (results[k].l1_stale_hit) begin
+            results[k].l1_hit = 1'b1;
+            results[k].l1_line = results[k].l1_stale_line;
+            e.has_stale = 1'b1;
+          end
+        if (e.has_stale)
+          e.stale = decide_results(r, results[0], results[1]);
+      end else
         e.normal.port = 1;
       return e;
     endfunction

@@ -678,6 +678,15 @@ module meander_btb_tb;
     quiesce();
   endtask
 
+  // one window, transferred in the second cycle after the redirect
+  task automatic single_window(pc_t pc);
+    stim_fe_ready = 1'b0;
+    redirect_to(pc);
+    stim_fe_ready = 1'b1;
+    tick();
+    stim_fe_ready = 1'b0;
+  endtask
+
   task automatic start_program(int windows, int regions);
     new_program(regions);
     code.loop(windows, 1'b0);
@@ -1498,12 +1507,19 @@ module meander_btb_tb;
   // jumps at offset 7 to the next window's start
   task automatic ring_program(int windows);
     new_program(1);
-    for (int i = 0; i < windows; i++)
-      code.entries.push_back(fresh_block(-1));
-    foreach (code.entries[i]) begin
-      code.use_block(next_block(code.entries[i]));
-      code.add(with_offset(next_block(code.entries[i]), 7), code.entries[(i + 1) % windows], 3'd1);
+    // a start is never the block after another start, which would jump at
+    // offset 7 and shorten the ring
+    for (int i = 0; i < windows; i++) begin
+      pc_t start;
+      do
+        start = code.free_block(-1);
+      while (code.block_used(next_block(start)));
+      code.use_block(start);
+      code.use_block(next_block(start));
+      code.entries.push_back(start);
     end
+    foreach (code.entries[i])
+      code.add(with_offset(next_block(code.entries[i]), 7), code.entries[(i + 1) % windows], 3'd1);
   endtask
 
   // edge F against a ring that fills the table and then hits it on every
@@ -1531,13 +1547,23 @@ module meander_btb_tb;
     $display("flush edge F lies %0.3f to %0.3f ns before the write completes", flush_gap_min, flush_gap_max);
   endtask
 
+  function automatic bit replacements_reached();
+    for (int d = 0; d <= 3; d++)
+      if (!flush_offsets.exists(d))
+        return 1'b0;
+    return model.covered("table_replacement_before_flush") >= 3 && model.covered("flush_agrees_instead_of_redirect") >= 3;
+  endfunction
+
   // a ring longer than the table misses on every window, so each window
   // is redirected and replaces an entry; the flush lands at every offset
   // from such a write, before, at and after it
   task automatic flush_replacements();
     int done;
     ring_program(ZBT_ENTRIES + 4);
-    for (int k = 0; k < 24; k++) begin
+    // Edge F keeps to the grid of ahb_clk, so a start within 8 cycles
+    // leaves some offsets from the redirects unreached. The start spreads
+    // over 32 cycles, and the sweep goes on until every offset is seen.
+    for (int k = 0; k < 24 || (k < 64 && !replacements_reached()); k++) begin
       quiesce();
       wait_sweep();
       train_program();
@@ -1546,7 +1572,7 @@ module meander_btb_tb;
       fork
         run(40);
         begin
-          tick(k % 8);
+          tick(k % 8 + 8 * (k / 8 % 4));
           flush(done);
         end
       join
@@ -1599,9 +1625,12 @@ module meander_btb_tb;
     new_bits = old_bits ^ 34'h101;
     block_d = code.free_block(-1);
     code.use_block(block_d);
+    // the stream falls through from e, so d must lie well behind it, or
+    // d:0 comes round again and hits the table before the race below
     do
       block_e = place(old_bits, pick(0, 511), 0);
-    while (code.block_used(block_e) || code.block_used(next_block(block_e)));
+    while (code.block_used(block_e) || code.block_used(next_block(block_e)) ||
+           block_d[45:3] - block_e[45:3] <= 43'd64);
     code.use_block(block_e);
     train_one(with_offset(block_d, 4), block_e, 2'd0);
     visit(with_offset(block_d, 1), 30);
@@ -1649,8 +1678,137 @@ module meander_btb_tb;
     clear_full_table({10'h2a7, 8'h5c, 16'h3c95} ^ 34'hFF, 1'b0);
     quiesce();
     check_counters();
+    region_rows();
+    check_counters();
     require("region_write", 10);
     require("redirect_region_ambiguous");
+  endtask
+
+  // A window from a front-end redirect, then the corrected windows of its
+  // first two redirects, each transferred in the cycle after its report, so
+  // that their targets show the region pointers of the lines. With a line
+  // of the window's start in the first level, block A redirects there, and
+  // the corrected window's block B then redirects at the first level too.
+  task automatic probe(pc_t pc);
+    int redirects;
+    int waited;
+    single_window(pc);
+    redirects = 0;
+    waited = 0;
+    while (redirects < 2 && waited < 20) begin
+      stim_fe_ready = 1'b0;
+      if (model.issue.valid && model.issue.corrected && !model.expect_valid) begin
+        redirects++;
+        stim_fe_ready = 1'b1;
+      end
+      tick();
+      waited++;
+    end
+    stim_fe_ready = 1'b0;
+  endtask
+
+  // region lines of every set
+  bit [33:0] pointer_regions [BANKS][2];
+  int        region_ring [2][8];
+
+  // line k of group g in set s of bank b
+  function automatic pc_t region_line(int b, int s, int g, int k);
+    return place(pointer_regions[b][k % 2], ((2 * g + k / 2) << 7) | (s << 2) | b, 0);
+  endfunction
+
+  // start i of the ring: 2 x line, plus 1 for entry offset 4
+  function automatic pc_t ring_start(int b, int s, int g, int i);
+    int c;
+    c = region_ring[g][i % 8];
+    return with_offset(region_line(b, s, g, c / 2), c % 2 == 0 ? 0 : 4);
+  endfunction
+
+  // fills of a group, then every start of its ring
+  task automatic region_group(int b, int s, int g);
+    for (int k = 0; k < 4; k++)
+      single_window(region_line(b, s, g, k));
+    tick(8);
+    for (int i = 0; i < 8; i++)
+      probe(ring_start(b, s, g, i));
+  endtask
+
+  // Every region bit of every first-level way, read by both lookups in each
+  // slot, at 1 and at 0. Each set of each bank gets two groups of four
+  // lines, with a branch at offset 3 in slot 0 and one at offset 7 in slot 1.
+  // The branches of a group form a ring of eight starts, so that block A
+  // reads each start once and block B each target once. In the first group
+  // slot 0 targets lines of region R and slot 1 lines of region R', whose
+  // pointer is the complement of R's. The second group swaps them, and its
+  // fills replace the first group in every way. Each bank has its own pair
+  // of regions, so the next block after a line is never a line.
+  task automatic region_rows();
+    branch_t   list [$];
+    bit [33:0] base;
+    int        done;
+    int        missed;
+
+    region_ring[0] = '{0, 1, 3, 2, 4, 5, 7, 6};
+    region_ring[1] = '{2, 3, 1, 0, 6, 7, 5, 4};
+    base = {10'h1d3, 8'(pick(0, 255)), 8'(pick(0, 255)), 8'(pick(0, 255))};
+    for (int b = 0; b < BANKS; b++) begin
+      pointer_regions[b][0] = base ^ 34'(b);
+      pointer_regions[b][1] = base ^ 34'(b) ^ 34'hFF;
+    end
+
+    quiesce();
+    flush(done);
+    quiesce();
+    wait_sweep();
+
+    // Slot 0 of every line is trained first. The loops over all sets are
+    // flat, since the simulator unrolls short nested loops into very long code.
+    for (int slot = 0; slot < 2; slot++) begin
+      list.delete();
+      for (int j = 0; j < BANKS * L1_SETS * 2 * 8; j++) begin
+        int b;
+        int s;
+        int g;
+        int i;
+        b = j % BANKS;
+        i = (j / BANKS) % 8;
+        g = (j / (BANKS * 8)) % 2;
+        s = j / (BANKS * 16);
+        if (region_ring[g][i] % 2 == slot) begin
+          branch_t x;
+          x.pc = with_offset(ring_start(b, s, g, i), slot == 0 ? 3 : 7);
+          x.target = ring_start(b, s, g, i + 1);
+          x.kind = 3'd1;
+          list.push_back(x);
+        end
+      end
+      train_branches(list);
+    end
+
+    for (int j = 0; j < BANKS * L1_SETS * 2; j++)
+      region_group(j / (L1_SETS * 2), (j / 2) % L1_SETS, j % 2);
+    quiesce();
+
+    missed = 0;
+    for (int j = 0; j < BANKS * L1_SETS * L1_WAYS * 4; j++) begin
+      int b;
+      int s;
+      int w;
+      int k;
+      int n;
+      n = j % 2;
+      k = (j / 2) % 2;
+      w = (j / 4) % L1_WAYS;
+      s = (j / (4 * L1_WAYS)) % L1_SETS;
+      b = j / (4 * L1_WAYS * L1_SETS);
+      if (model.region_ones[b][s][w][k][n] != 8'hFF || model.region_zeros[b][s][w][k][n] != 8'hFF) begin
+        if (missed == 0)
+          fail($sformatf("region bits of bank %0d set %0d way %0d slot %0d not all read at 1 and at 0 by lookup %0d",
+                         b, s, w, n, k));
+        missed++;
+      end
+    end
+    if (missed > 0)
+      fail($sformatf("%0d first-level ways, lookups and slots without every region bit read at 1 and at 0", missed));
   endtask
 
   // control port
@@ -2180,7 +2338,9 @@ module meander_btb_tb;
   // four ways of each set, and each is invalidated by a training of its own
   // branch and filled again while its loop hits the table and reads the set
   // in every cycle, so the write lands next to a read of the same row. Two
-  // more lines then replace ways by each set's round-robin pointer.
+  // more lines then replace ways by each set's round-robin pointer. Last,
+  // every way of every set is replaced while block A reads its old line in
+  // the cycle before the write.
   localparam int ROW_LINES = 6;
   localparam int ROW_GROUP = 10;
 
@@ -2267,6 +2427,69 @@ module meander_btb_tb;
         end
     quiesce();
     require("fill_round_robin", 2 * BANKS * L1_SETS);
+
+    // one flat loop over the sets of all banks
+    for (int i = 0; i < BANKS * L1_SETS; i++)
+      replace_rows(lines[i / L1_SETS][i % L1_SETS]);
+    quiesce();
+    begin
+      int missed;
+      missed = 0;
+      for (int i = 0; i < BANKS * L1_SETS; i++)
+        if (!rows_replaced(i / L1_SETS, i % L1_SETS))
+          missed++;
+      if (missed > 0)
+        fail($sformatf("%0d first-level sets with a way never replaced while block A read its old line", missed));
+    end
+  endtask
+
+  function automatic bit rows_replaced(int b, int s);
+    for (int w = 0; w < L1_WAYS; w++)
+      if (model.replaced_read[b][s][w] == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A line that the full set lacks is looked up in cycle t, so its fill
+  // replaces the way under the set's pointer at the edge after cycle t + 5.
+  // The line in that way is looked up in cycle t + 5 and must still hit,
+  // so that its window is reported on win_chk1 in cycle t + 11, the cycle of
+  // the next step's front-end redirect. The next step takes the next way.
+  task automatic replace_rows(pc_t set_lines [ROW_LINES]);
+    int b;
+    int s;
+    b = bank_of(set_lines[0]);
+    s = l1_set_of(set_lines[0]);
+    for (int step = 0; step < 3 * L1_WAYS && !rows_replaced(b, s); step++) begin
+      int missing;
+      int evicted;
+      bit full;
+      missing = -1;
+      evicted = -1;
+      full = 1'b1;
+      for (int w = 0; w < L1_WAYS; w++)
+        if (!model.bank[b].first.valid[s][w])
+          full = 1'b0;
+      foreach (set_lines[k]) begin
+        int w;
+        w = model.bank[b].first.find(set_lines[k]);
+        if (w < 0)
+          missing = k;
+        else if (w == model.bank[b].first.pointer[s])
+          evicted = k;
+      end
+      if (missing < 0)
+        break;
+      if (!full || evicted < 0) begin
+        single_window(set_lines[missing]);
+        tick(10);
+        continue;
+      end
+      single_window(set_lines[missing]);
+      tick(3);
+      single_window(set_lines[evicted]);
+      tick(6);
+    end
   endtask
 
   // a full table whose entries all name one region pointer, then a rewrite
