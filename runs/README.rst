@@ -55,6 +55,9 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 39    both         power       n/a        n/a         n/a        n/a         n/a        n/a          ``power_copies.rst``
 40    meander_btb  sign-off    +28.9      0           +8.9       n/a         n/a        n/a          integration notes
 41    meander_btb  sign-off    +28.9      0           +8.9       n/a         n/a        n/a          integration notes
+42    both         mutants     n/a        n/a         n/a        n/a         n/a        n/a          ``mutant_draws.rst``
+43    btb_bank     mutants     n/a        n/a         n/a        n/a         n/a        n/a          ``mutant_draws.rst``
+44    both         bench       n/a        n/a         n/a        n/a         n/a        n/a          ``mutant_draws.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -115,3 +118,8 @@ with the bank's views written before fill (40) and with the bank's hand-off
 views written from the sign-off extraction (41). The worst slack of every
 mode and corner is the same in both. *Meander-BTB integration*,
 "Hand-off views", gives the table.
+
+Run 42 is the sign-off command's mutants check in three draws at both
+levels on the bench with the tests of the two reachable survivors, run 43
+the bank's ``--seed 7`` draw on the bench without them, and run 44 the
+bench check at both levels with those tests.
