@@ -58,6 +58,10 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 42    both         mutants     n/a        n/a         n/a        n/a         n/a        n/a          ``mutant_draws.rst``
 43    btb_bank     mutants     n/a        n/a         n/a        n/a         n/a        n/a          ``mutant_draws.rst``
 44    both         bench       n/a        n/a         n/a        n/a         n/a        n/a          ``mutant_draws.rst``
+45    both         sign-off    n/a        n/a         n/a        n/a         n/a        n/a          this table
+46    btb_bank     sign-off    +7.9       0           +7.1       0           0          6,019        this table
+46    meander_btb  sign-off    +28.1      0           +8.9       0           0          3,459        this table
+47    both         sign-off    n/a        n/a         n/a        n/a         n/a        n/a          this table
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -123,3 +127,18 @@ Run 42 is the sign-off command's mutants check in three draws at both
 levels on the bench with the tests of the two reachable survivors, run 43
 the bank's ``--seed 7`` draw on the bench without them, and run 44 the
 bench check at both levels with those tests.
+
+Run 45 is the sign-off command's design, bench, equiv and rtl checks at
+both levels on the RTL with its three assertions: all pass, no assertion
+fires, and both synthesized netlists are byte-identical to those without
+the assertions. Run 46 is ``make signoff`` in a working build, not a clean
+checkout, with the top holding the bank's output minimums and the hand-off
+views from the sign-off extraction. The bank failed only its gate-level
+simulation, 0 of 24 runs, because the flush-edge assertion fired before the
+first reset from the random and all-ones starts. The top passed every
+check but levels, which reads the bank's verdict, and record, whose area,
+exception and excepted end point figures moved with the new minimums. Flat
+timing, scan shift, reset and power passed (8.60% idle to full). Run 47 is
+the gate-level simulation, design, rtl and equiv checks at both levels with
+the assertions judging from the first reset on: all pass, 24 of 24 runs at
+each level.
