@@ -39,16 +39,16 @@ meander_btb,bench_l2_round_trip_bank1,5
 meander_btb,bench_l2_round_trip_bank2,5
 meander_btb,bench_l2_round_trip_bank3,5
 meander_btb,bench_lookups_per_cycle,2
-meander_btb,cell_area_um2,3296.64
+meander_btb,cell_area_um2,3458.67
 meander_btb,core_area_um2,15116
 meander_btb,die_area_um2,75580.1
-meander_btb,excepted_endpoints,1888
-meander_btb,exceptions,19
-meander_btb,hold_slack_ns,0.008912
+meander_btb,excepted_endpoints,2812
+meander_btb,exceptions,21
+meander_btb,hold_slack_ns,0.00894
 meander_btb,max_delays_ns,0.851
 meander_btb,period_ns,0.851
-meander_btb,power_mw,202.561
-meander_btb,setup_slack_ns,0.028862
+meander_btb,power_mw,202.721
+meander_btb,setup_slack_ns,0.028114
 meander_btb,synth_cells,15262
 meander_btb,timed_endpoints,21418
-meander_btb,wire_length_um,266991
+meander_btb,wire_length_um,269246
