@@ -62,6 +62,9 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 46    btb_bank     sign-off    +7.9       0           +7.1       0           0          6,019        this table
 46    meander_btb  sign-off    +28.1      0           +8.9       0           0          3,459        this table
 47    both         sign-off    n/a        n/a         n/a        n/a         n/a        n/a          this table
+48    btb_bank     sign-off    +7.9       0           +7.1       0           0          6,019        ``release_101.rst``
+48    meander_btb  sign-off    +28.1      0           +8.9       0           0          3,459        ``release_101.rst``
+48    both         flat        +10.6      0           +8.9       n/a         n/a        n/a          ``release_101.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -142,3 +145,8 @@ timing, scan shift, reset and power passed (8.60% idle to full). Run 47 is
 the gate-level simulation, design, rtl and equiv checks at both levels with
 the assertions judging from the first reset on: all pass, 24 of 24 runs at
 each level.
+
+Run 48 is the whole run from a clean checkout, ``make signoff`` with
+``--record`` on commit 5de4986: both levels pass the sign-off command, and
+flat timing, scan shift, reset, power and the partition budgets pass on
+their layouts. Its figures are those of ``signoff.csv``.
