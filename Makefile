@@ -229,6 +229,7 @@ synth: $(foreach level,$(LEVELS),$(level)-synth)
 $(STAGES): %: $(foreach level,$(LEVELS),$(level)-%)
 abstract: btb_bank-abstract
 
+include eco/eco.mk
 include checks/checks.mk
 include checks/flat_timing.mk
 include checks/simulation.mk

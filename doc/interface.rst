@@ -329,8 +329,8 @@ The AHB-Lite slave takes one transfer at a time and inserts wait states
 until the core domain has completed it. Only word transfers to the
 addresses below are accepted. A transfer of another size, to another
 address, or while the core domain is in reset ends with a two-cycle ERROR
-response and has no effect. Counters are 32 bits, kept in the core domain,
-wrap, and are cleared by a write of any value.
+response and has no effect. Counters are 32 bits, are kept in the core
+domain, count modulo 2^32 and can be loaded by a write.
 
 =======  ===================  ====  =====  =========================================
 Offset   Name                 Acc   Reset  Description
@@ -341,27 +341,48 @@ Offset   Name                 Acc   Reset  Description
                                            is busy
 0x008    ``STATUS``           RO    0x1    bit 0 a sweep is running, bit 1 flush busy,
                                            bits 5:2 training busy per bank
-0x010    ``WINDOWS``          RC    0      windows transferred
-0x014    ``ZBT_HITS``         RC    0      windows transferred from the table
-0x018    ``AGREED``           RC    0      windows reported as agreeing
-0x01C    ``REDIRECTS_L1``     RC    0      redirects reported on ``win_chk1_*``
-0x020    ``REDIRECTS_L2``     RC    0      redirects reported on ``win_chk2_*``
-0x024    ``TRAINED``          RC    0      requests sent to a bank
-0x028    ``TRAIN_DROPPED``    RC    0      requests dropped
-0x02C    ``REGION_WRITES``    RC    0      region table writes
-0x030    ``HINT_MISPREDICT``  RC    0      accepted requests with hint_mispredicted
-0x034    ``HINT_ZBT``         RC    0      accepted requests with hint_zbt_hit
-0x038    ``HINT_L1``          RC    0      accepted requests with hint_l1_hit
-0x03C    ``HINT_L2``          RC    0      accepted requests with hint_l2_hit
+0x010    ``WINDOWS``          LC    0      windows transferred
+0x014    ``ZBT_HITS``         LC    0      windows transferred from the table
+0x018    ``AGREED``           LC    0      windows reported as agreeing
+0x01C    ``REDIRECTS_L1``     LC    0      redirects reported on ``win_chk1_*``
+0x020    ``REDIRECTS_L2``     LC    0      redirects reported on ``win_chk2_*``
+0x024    ``TRAINED``          LC    0      requests sent to a bank
+0x028    ``TRAIN_DROPPED``    LC    0      requests dropped
+0x02C    ``REGION_WRITES``    LC    0      region table writes
+0x030    ``HINT_MISPREDICT``  LC    0      accepted requests with hint_mispredicted
+0x034    ``HINT_ZBT``         LC    0      accepted requests with hint_zbt_hit
+0x038    ``HINT_L1``          LC    0      accepted requests with hint_l1_hit
+0x03C    ``HINT_L2``          LC    0      accepted requests with hint_l2_hit
 =======  ===================  ====  =====  =========================================
 
-RW is read and write, RO read only (writes are ignored with OKAY) and RC a
-counter. With the predictor disabled no lookup is made, windows are
+RW is read and write, RO read only (writes are ignored with OKAY) and LC a
+loadable counter. With the predictor disabled no lookup is made, windows are
 sequential and every window is reported as agreeing on ``win_chk1_*``.
 With the table disabled every window is sequential and the table is not
 written. With the second level disabled the banks report no second-level
 check and make no fill. ``STATUS`` reads 1 in bit 0 from reset until the
 first sweep ends.
+
+A counter is 0 after a core reset and adds the events of each cycle at the
+edge that ends it. A write of value V to a counter loads V at the edge at
+which the core domain registers the write's acknowledge, which is one edge
+before the edge F that the same write to ``FLUSH`` would have (see "Sweep
+and flush"). The events of the cycle that ends at that edge are not counted,
+so the write wins over them, and the counter counts on from V in the next
+cycle. A read takes the counter's value at the edge at which the core domain
+registers its acknowledge, without the events of the cycle that ends there.
+``AGREED`` can add 2 in one cycle, so it can pass from 0xFFFFFFFF to 1
+without holding 0.
+
+A counter write reads all 32 bits of ``ahb_hwdata``. A write to ``CTRL``
+reads bits 3:0 and a write to ``FLUSH`` bit 0, and the other bits are
+ignored. A write during a core reset ends in ERROR and is not performed, so
+the counter keeps its reset value. A core reset also clears a value loaded
+before it.
+
+Counters are loaded from release 1.1 on. Up to release 1.0.1 a write of any
+value clears the counter and bits 31:4 of ``ahb_hwdata`` are not read, so a
+write of 0 has the same effect in every release.
 
 Resets
 ------
@@ -417,6 +438,9 @@ flush and training in flight                   the training is dropped with no w
 zero-bubble write or replacement and flush     a write before F stands until F clears
                                                it, a write due at F is dropped, and F
                                                returns the pointer to 0
+counter write and its events in one cycle      the write wins: the counter takes the
+                                               written value and those events are
+                                               not counted
 AHB access during a core reset                 ERROR, never performed
 transfer at the first edge of a reset          accepted and discarded
 access in the first cycle after a reset        taken normally; after a core
