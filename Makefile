@@ -235,3 +235,4 @@ include checks/flat_timing.mk
 include checks/simulation.mk
 include scripts/ci.mk
 include scripts/ci_gates.mk
+include eco/layout.mk

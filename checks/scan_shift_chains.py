@@ -391,10 +391,17 @@ def bank_plan(build):
             "faults": faults, "sources": sources}
 
 
-def top_plan(bank_build, top_build):
+# An ECO that adds flip-flops to a layout states in its own log how many it
+# added and the chains that it changed, in the stitch step's form.
+def eco_additions(path):
+    return sum(int(match[1]) for line in scan_lines(path)
+               if (match := re.match(r"scan: (\d+) flip-flops added", line)))
+
+
+def top_plan(bank_build, top_build, top_synth=None, eco_log=None):
     bank = bank_plan(bank_build)
     settings = read_settings("meander_btb")
-    synthesis = f"{top_build}/synth.v"
+    synthesis = top_synth or f"{top_build}/synth.v"
     clocks = synthesized_flops(synthesis, "meander_btb", settings["swaps"])
     count = sum(clocks.values())
     faults = list(bank["faults"])
@@ -404,6 +411,8 @@ def top_plan(bank_build, top_build):
     core = clocks.get("clk", 0)
     fabric = clocks.get("ahb_clk", 0)
     swapped = swapped_flops(f"{top_build}/logs/floorplan.log")
+    if eco_log:
+        swapped += eco_additions(eco_log)
     if swapped != count:
         faults.append(f"the scan swap of meander_btb took {swapped} flip-flops where synthesis gave {count}")
 
@@ -419,6 +428,11 @@ def top_plan(bank_build, top_build):
     report = f"{top_build}/logs/place.log"
     stitched, stitch_faults = stitched_chains(report)
     faults += stitch_faults
+    if eco_log:
+        changed, eco_faults = stitched_chains(eco_log)
+        faults += eco_faults
+        stitched.update(changed)
+        report = f"{report} and {eco_log}"
     planned = {}
     used = {}
     segments = []
@@ -466,7 +480,8 @@ def top_plan(bank_build, top_build):
     sources = [
         f"{chains + 1} chains, {chains} on clk (scan_chains of flow/levels/meander_btb.tcl) and one on ahb_clk",
         f"{count} top flip-flops, {core} on clk and {fabric} on ahb_clk: {synthesis}, "
-        f"and {swapped} swapped by the scan stage in {top_build}/logs/floorplan.log",
+        f"and {swapped} swapped by the scan stage in {top_build}/logs/floorplan.log"
+        + (f" or added by the ECO in {eco_log}" if eco_log else ""),
         f"{bank['total']} flip-flops a bank in {bank['count']} chains of {span(bank_lengths)}: "
         f"{bank_build}/synth.v and the strip rule of flow/scan/stitch.tcl",
         f"{span([low, high])} flip-flops a chain on clk: a segment of {span(strips)} by the strip rule of "
@@ -482,7 +497,7 @@ def plan_command(arguments):
     if arguments.level == "btb_bank":
         plan = bank_plan(arguments.bank_build)
     else:
-        plan = top_plan(arguments.bank_build, arguments.top_build)
+        plan = top_plan(arguments.bank_build, arguments.top_build, arguments.top_synth, arguments.eco_log)
     with open(arguments.output, "w") as output:
         json.dump(plan, output, indent=1)
 
@@ -721,6 +736,8 @@ def main():
     plan.add_argument("--level", choices=("btb_bank", "meander_btb"), required=True)
     plan.add_argument("--bank-build", required=True)
     plan.add_argument("--top-build")
+    plan.add_argument("--top-synth")
+    plan.add_argument("--eco-log")
     plan.add_argument("--output", required=True)
     trace = commands.add_parser("trace")
     trace.add_argument("--level", choices=("btb_bank", "meander_btb"), required=True)

@@ -20,7 +20,7 @@ TOP_BUILD ?= build/meander_btb
 # $(call scan_shift,LEVEL,FOLDER,BANK_NETLIST[,TOP_NETLIST])
 scan_shift = $(call need,SIM_GATES)mkdir -p $(2) && rm -f $(2)/plan.json $(2)/chains.txt $(2)/scan_shift.report && \
 	python3 checks/scan_shift_chains.py plan --level $(1) --bank-build $(BANK_BUILD) $(if $(4),--top-build $(TOP_BUILD)) \
-		--output $(2)/plan.json && \
+		$(SCAN_PLAN_FLAGS) --output $(2)/plan.json && \
 	python3 checks/scan_shift_chains.py trace --level $(1) --plan $(2)/plan.json --bank $(3) $(if $(4),--top $(4)) \
 		--output $(2)/chains.txt > $(2)/plusargs.txt && \
 	{ $(SIM_GATES) scan_shift_$(1) $(4) $(3) $(simulation_models) checks/scan_shift.sv \
