@@ -150,3 +150,8 @@ Run 48 is the whole run from a clean checkout, ``make signoff`` with
 ``--record`` on commit 5de4986: both levels pass the sign-off command, and
 flat timing, scan shift, reset, power and the partition budgets pass on
 their layouts. Its figures are those of ``signoff.csv``.
+
+Runs 50 to 58 (``eco_bench.rst``) and 60 to 70 (``eco_counters.rst``) are
+checks of the loadable counters of release 1.1, made as a functional ECO:
+the patched bench and its mutant draws, and the ECO's layout with the
+sign-off command's groups on its own configuration. None is a whole run.

@@ -10,7 +10,7 @@ top's configuration, whose design description is the patched design's and
 whose unread inputs no longer list ``ahb_hwdata[31:4]``.
 
 The released bench wrote a random value to every counter and expected 0. On
-the patched design its ``ahb`` run failed at that check (run 38a)::
+the patched design its ``ahb`` run failed at that check (run 50)::
 
     ERROR 1416564 ns cycle 1664: CNT_WINDOWS reads 914544458, expected 0 to 0
 
@@ -57,7 +57,7 @@ held window.
 
 The ``ahb`` run grew from 3 to 5 us of simulated time and ``reset_core``
 from 16 to 21 us. The twelve runs took 214 us against 207 us before, and
-from 7 to 13 s together, depending on the machine's load (run 38c).
+from 7 to 13 s together, depending on the machine's load (run 52).
 
 Counting edge
 -------------
@@ -66,7 +66,7 @@ The interface says that a counter adds the events of each cycle at the edge
 that ends it, and that a write loses the events of the cycle that ends at
 its load edge. The design adds a window or report of cycle *t* at edge
 *t* + 2. A bench that took the interface's edge failed the ``ahb`` run by
-one event on every load in the running stream (run 38b)::
+one event on every load in the running stream (run 51)::
 
     ERROR 3695314 ns cycle 4342: CNT_WINDOWS reads 4294967285, expected 4294967284 to 4294967284
     ERROR 3747814 ns cycle 4404: CNT_ZBT_HITS reads 4294967272, expected 4294967271 to 4294967271
@@ -82,15 +82,15 @@ checked against the range of counts from the read's start to its end.
 Results
 -------
 
-The patched design passed lock, design, bench and coverage (run 38c). Every
+The patched design passed lock, design, bench and coverage (run 52). Every
 run passed, and coverage reached 894 of 894 lines and 396 of 396 branches.
 
 ===========  ================  ===================  ==========================
 Draw         Release 1.0       Patched design       Run
 ===========  ================  ===================  ==========================
-default      27/30, 19/20      28/30, 19/20         run 38d
-seed 3       28/30, 18/20      28/30, 18/20         run 38e
-seed 7       29/30, 18/20      29/30, 18/20         run 38f
+default      27/30, 19/20      28/30, 19/20         run 53
+seed 3       28/30, 18/20      28/30, 18/20         run 54
+seed 7       29/30, 18/20      29/30, 18/20         run 55
 ===========  ================  ===================  ==========================
 
 Each draw is ``--only mutants -j 4`` with its seed. The default draw again
@@ -98,7 +98,7 @@ holds ``u_csr.count[123]`` stuck at 0, bit 27 of ``REDIRECTS_L1``, which
 survived release 1.0. The ``ahb`` run now catches it. No other counter bit
 was drawn. A scratch copy of the patched RTL with one selectable stuck bit
 held each of the 32 bits of each of the 12 counters at 0 and at 1, and the
-``ahb`` run alone caught all 768 (run 38i). The other mutants drawn in the
+``ahb`` run alone caught all 768 (run 58). The other mutants drawn in the
 counters' logic were caught: ``load[11]`` held at 1 (default draw),
 ``count_enable[9]`` held at 0 (seed 3) and ``load[8]`` held at 0 (seed 7).
 
@@ -134,8 +134,8 @@ seed 7   ``deferred_take``                                   the deferred regist
 =======  ==================================================  ===================================
 
 The released bench and model still pass on the released RTL, 12 of 12 runs
-(run 38g). The new bench fails on the released RTL, whose writes clear
-(run 38h)::
+(run 56). The new bench fails on the released RTL, whose writes clear
+(run 57)::
 
     ERROR 1464064 ns cycle 1720: CNT_WINDOWS reads 0, expected 914544458 to 914544458
 

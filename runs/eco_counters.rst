@@ -42,7 +42,7 @@ read again after the edit, the new write data flip-flops had no false hold
 path into the core, and repair met 339 hold ends of down to -283 ps.
 Signals taken from the net nearest to the counters came out of a chain of
 four inverters, and setup fell to -169.5 ps in the flow. The choice by
-arrival plus 1 ps for each micron of wire replaced it. Run 38b, the
+arrival plus 1 ps for each micron of wire replaced it. Run 61, the
 sign-off timing of an earlier layout, failed ``electrical`` on 23
 ``ahb_hwdata`` ports that met logic with no buffer, because repair had taken
 out the new port buffers, and read hold +6.9 ps at FF, because the new
@@ -70,11 +70,11 @@ static IR drop, VDD and VSS    1.87%, 1.84%      1.87%, 1.84%
 scan flip-flops, chain 16      44,101, 50        44,129, 78
 =============================  ================  ================
 
-The release's timing figures are run 38a, the sign-off timing of the
-released top with its current constraints, its power and drop are run 38j,
+The release's timing figures are run 60, the sign-off timing of the
+released top with its current constraints, its power and drop are run 69,
 and its layout figures are those of run 37, whose layout the release keeps.
 The ECO's flow figures are the stage's reports. Its sign-off figures are
-runs 38c (timing, frozen and goals), 38e (layout) and 38i (power and drop
+runs 62 (timing, frozen and goals), 64 (layout) and 68 (power and drop
 with each bank at the power of its own run). Cells added and removed, nets
 routed again and moved or resized cells are the ``frozen`` check's figures.
 The stage itself routed 2,434 nets again, and 76 more after its repair, and
@@ -92,31 +92,31 @@ unless the table names another configuration or the own checks.
 ======  ====================================  ===============================
 Run     Checks                                Result
 ======  ====================================  ===============================
-38a     timing of ``meander_btb``             pass
-38b     timing of an earlier ECO layout       electrical fails on 23 ports
-38c     timing, frozen, goals                 timing, frozen and the ECO's
+60      timing of ``meander_btb``             pass
+61      timing of an earlier ECO layout       electrical fails on 23 ports
+62      timing, frozen, goals                 timing, frozen and the ECO's
                                               seven goals pass, the limits'
                                               goals on the bench and the die
                                               get no figure
-38d     logic: size, structure, crossings,    pass
+63      logic: size, structure, crossings,    pass
         equiv, rtl, frozen
-38e     layout: placement, grid, routing,     pass, antenna not applicable
+64      layout: placement, grid, routing,     pass, antenna not applicable
         macros, power, ir                     (the kit has no antenna rules)
-38f     own checks: scan shift of the ECO's   17 of 17 chains and 44,129
+65      own checks: scan shift of the ECO's   17 of 17 chains and 44,129
         netlist, its bad input, reset         flip-flops pass, the released
         simulation                            netlist fails as it must, no
                                               control output is unknown
-38g     bench, coverage, gatesim              ``test=ahb`` fails on the RTL
+66      bench, coverage, gatesim              ``test=ahb`` fails on the RTL
                                               and on both netlists
-38h     whole run of ``btb_bank``             PASS
-38i     power, ir, levels, lock, design,      pass but for goals and record
+67      whole run of ``btb_bank``             PASS
+68      power, ir, levels, lock, design,      pass but for goals and record
         size, goals, record
-38j     power, ir, levels of ``meander_btb``  pass
-38k     decks: drc, lvs                       pass, DRC on the command's
+69      power, ir, levels of ``meander_btb``  pass
+70      decks: drc, lvs                       pass, DRC on the command's
                                               sample of 162 of 806 windows
 ======  ====================================  ===============================
 
-Run 38g fails because the bench still expects a write to clear a counter::
+Run 66 fails because the bench still expects a write to clear a counter::
 
     ERROR 1416564 ns cycle 1664: CNT_WINDOWS reads 914544458, expected 0 to 0
 
@@ -126,8 +126,8 @@ bench and its model need the change too.
 
 The bank's GDS in the build is not the one that the bank's run of release
 1.0 judged, so ``levels`` failed and the top's power left the banks out.
-Run 38h, a whole sign-off run of the unchanged bank on its present GDS,
-passed, and runs 38i and 38j count each bank at its 46.16 mW. In run 38i
+Run 67, a whole sign-off run of the unchanged bank on its present GDS,
+passed, and runs 68 and 69 count each bank at its 46.16 mW. In run 68
 ``record`` has no row for this configuration in ``runs/signoff.csv``, which
 only a recorded whole run writes, and the goals on the bench and the die
 again get no figure. DRC found nothing in its windows, and LVS, which on

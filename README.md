@@ -131,8 +131,15 @@ budget check and the RTL assertions on their bad inputs.
 `make <level>-<stage>` runs part of the flow.
 
 Release 1.1, event counters that software can load, made as a functional
-ECO on the routed top, is not done. Its specification, RTL, model and bench
-changes and its ECO stage are in progress outside this release.
+ECO on the routed top of release 1.0.1, is in progress and not signed off.
+The interface gives the counters' new access, `eco/` holds the RTL, model
+and bench changes as patches that `make eco-sources` applies to a copy under
+`build/eco/` (the frozen files stay as they are), `make eco-synth`
+synthesizes the patched RTL, and `flow/stages/functional_eco.tcl` with
+`eco/layout.mk` makes the ECO on the released top's database, with its own
+sign-off configuration `signoff/meander_btb_eco.toml`. `make signoff` does
+not run it yet. Its runs so far are in `runs/eco_bench.rst` and
+`runs/eco_counters.rst`.
 
 The project needs the installed sign-off command `signoff` and the tools
 named in `tools/README.rst`, which also says which tool runs each step.
