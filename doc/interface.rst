@@ -363,16 +363,19 @@ written. With the second level disabled the banks report no second-level
 check and make no fill. ``STATUS`` reads 1 in bit 0 from reset until the
 first sweep ends.
 
-A counter is 0 after a core reset and adds the events of each cycle at the
-edge that ends it. A write of value V to a counter loads V at the edge at
+A counter is 0 after a core reset. The events of a cycle are registered
+before they are counted, so a counter adds the events of cycle *t* at edge
+*t*\ +2. A write of value V to a counter loads V at edge L, the edge at
 which the core domain registers the write's acknowledge, which is one edge
 before the edge F that the same write to ``FLUSH`` would have (see "Sweep
-and flush"). The events of the cycle that ends at that edge are not counted,
-so the write wins over them, and the counter counts on from V in the next
-cycle. A read takes the counter's value at the edge at which the core domain
-registers its acknowledge, without the events of the cycle that ends there.
-``AGREED`` can add 2 in one cycle, so it can pass from 0xFFFFFFFF to 1
-without holding 0.
+and flush"). The write wins over the events that the counter would add at
+edge L, those of cycle L-2, and they are never counted. The events of cycle
+L-1 and later are added to V from edge L+1 on, so after edge L+*k*, for
+*k* >= 1, the counter holds V plus the events of cycles L-1 to L+*k*-2. A
+read returns the value that the counter holds in the cycle before the edge
+R at which the core domain registers its acknowledge, so it includes the
+events up to cycle R-3. ``AGREED`` can add 2 in one cycle, so it can pass
+from 0xFFFFFFFF to 1 without holding 0.
 
 A counter write reads all 32 bits of ``ahb_hwdata``. A write to ``CTRL``
 reads bits 3:0 and a write to ``FLUSH`` bit 0, and the other bits are
@@ -438,9 +441,10 @@ flush and training in flight                   the training is dropped with no w
 zero-bubble write or replacement and flush     a write before F stands until F clears
                                                it, a write due at F is dropped, and F
                                                returns the pointer to 0
-counter write and its events in one cycle      the write wins: the counter takes the
-                                               written value and those events are
-                                               not counted
+counter write loaded at edge L                 the write wins: the events of cycle
+                                               L-2, which the counter would add at L,
+                                               are never counted, and those of cycle
+                                               L-1 on are added to the written value
 AHB access during a core reset                 ERROR, never performed
 transfer at the first edge of a reset          accepted and discarded
 access in the first cycle after a reset        taken normally; after a core

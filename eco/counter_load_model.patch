@@ -1,16 +1,18 @@
 --- a/model/btb_model_pkg.sv
 +++ b/model/btb_model_pkg.sv
-@@ -17,6 +17,9 @@
+@@ -17,6 +17,11 @@
    // while the window stream is stopped
    localparam int TRAIN_SETTLE = 40;
  
-+  // a port event of cycle t reaches its counter at edge t + COUNT_DELAY
++  // The events of cycle t reach their counter at edge t + 2, and a load at
++  // edge L loses those of cycle L - 2, as the Meander-BTB interface gives
++  // them under "Control registers".
 +  localparam int COUNT_DELAY = 2;
 +
    typedef bit [45:0] pc_t;
  
    typedef struct packed {
-@@ -65,6 +68,14 @@
+@@ -65,6 +70,14 @@
      COUNTERS
    } counter_t;
  
@@ -25,7 +27,7 @@
    // address fields
  
    function automatic bit [1:0] bank_of(pc_t pc);
-@@ -906,6 +917,12 @@
+@@ -968,6 +981,12 @@
    } training_log_t;
  
    typedef struct {
@@ -38,7 +40,7 @@
      bit       win_valid;
      pc_t      win_pc;
      bit [2:0] win_a_end;
-@@ -927,6 +944,7 @@
+@@ -989,6 +1008,7 @@
      btb_region_table      region;
      longint               low [COUNTERS];
      longint               high [COUNTERS];
@@ -46,7 +48,7 @@
  
      int                   cycle;
      bit                   in_reset;
-@@ -1066,9 +1084,16 @@
+@@ -1141,9 +1161,16 @@
      // counters: low counts what surely happened, high what may have
  
      function void bump(counter_t c, bit surely);
@@ -63,7 +65,7 @@
      endfunction
  
      function void counter_clear(counter_t c);
-@@ -1076,8 +1101,28 @@
+@@ -1151,8 +1178,28 @@
        high[c] = 0;
      endfunction
  
@@ -93,7 +95,7 @@
      endfunction
  
      function void clear_state();
-@@ -1101,6 +1146,7 @@
+@@ -1176,6 +1223,7 @@
        ctl_train = 1'b1;
        for (int c = 0; c < COUNTERS; c++)
          counter_clear(counter_t'(c));

@@ -62,7 +62,7 @@ from 7 to 13 s together, depending on the machine's load (run 52).
 Counting edge
 -------------
 
-The interface says that a counter adds the events of each cycle at the edge
+The interface said that a counter adds the events of each cycle at the edge
 that ends it, and that a write loses the events of the cycle that ends at
 its load edge. The design adds a window or report of cycle *t* at edge
 *t* + 2. A bench that took the interface's edge failed the ``ahb`` run by
@@ -74,10 +74,12 @@ one event on every load in the running stream (run 51)::
 
 The model therefore counts with ``COUNT_DELAY`` = 2, and the write loses the
 events of cycle *L* - 2 for load edge *L*. The write still wins over the
-events that reach the counter at its edge. This stays open until the
-interface's text or the RTL is changed to agree. The interface gives no edge
-for a read against the AHB timing, so reads while the stream runs are
-checked against the range of counts from the read's start to its end.
+events that reach the counter at its edge. The RTL stays as it is, and the
+interface's "Control registers" now gives edge *t* + 2, the lost cycle
+*L* - 2 and the events of cycle *L* - 1 on that are added to the loaded
+value. The interface gives no edge for a read against the AHB timing, so
+reads while the stream runs are checked against the range of counts from
+the read's start to its end.
 
 Results
 -------
