@@ -65,6 +65,7 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 48    btb_bank     sign-off    +7.9       0           +7.1       0           0          6,019        ``release_101.rst``
 48    meander_btb  sign-off    +28.1      0           +8.9       0           0          3,459        ``release_101.rst``
 48    both         flat        +10.6      0           +8.9       n/a         n/a        n/a          ``release_101.rst``
+74    ECO top      sign-off    +25.0      0           +9.4       0           0          n/a          ``eco_counters.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -151,7 +152,10 @@ Run 48 is the whole run from a clean checkout, ``make signoff`` with
 flat timing, scan shift, reset, power and the partition budgets pass on
 their layouts. Its figures are those of ``signoff.csv``.
 
-Runs 50 to 58 (``eco_bench.rst``) and 60 to 70 (``eco_counters.rst``) are
+Runs 50 to 58 (``eco_bench.rst``) and 60 to 78 (``eco_counters.rst``) are
 checks of the loadable counters of release 1.1, made as a functional ECO:
 the patched bench and its mutant draws, and the ECO's layout with the
-sign-off command's groups on its own configuration. None is a whole run.
+sign-off command's groups on its own configuration. Run 74 is the ECO's
+whole run with ``--record`` in a working folder, which passes, and runs 75
+to 77 the own checks on its layout. No run of the ECO comes from a clean
+checkout yet.
