@@ -1,8 +1,7 @@
 Meander-BTB release 1.0.1
 =========================
 
-Release 1.0.1 of Meander-BTB is the commit whose message begins with
-"Release 1.0.1".
+Release 1.0.1 of Meander-BTB is commit 1c8fc84.
 It holds the frozen RTL of ``meander_btb`` and ``btb_bank``, with the
 assertions that this release adds, its reference model and self-checking
 bench, the constraints of both modes, the flow that builds both levels from

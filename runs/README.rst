@@ -65,6 +65,9 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 48    btb_bank     sign-off    +7.9       0           +7.1       0           0          6,019        ``release_101.rst``
 48    meander_btb  sign-off    +28.1      0           +8.9       0           0          3,459        ``release_101.rst``
 48    both         flat        +10.6      0           +8.9       n/a         n/a        n/a          ``release_101.rst``
+49    btb_bank     sign-off    +7.9       0           +7.1       0           0          6,019        ``release_101.rst``
+49    meander_btb  sign-off    +28.1      0           +8.9       0           0          3,459        ``release_101.rst``
+49    both         flat        +10.6      0           +8.9       n/a         n/a        n/a          ``release_101.rst``
 74    ECO top      sign-off    +25.0      0           +9.4       0           0          n/a          ``eco_counters.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
@@ -151,6 +154,10 @@ Run 48 is the whole run from a clean checkout, ``make signoff`` with
 ``--record`` on commit 5de4986: both levels pass the sign-off command, and
 flat timing, scan shift, reset, power and the partition budgets pass on
 their layouts. Its figures are those of ``signoff.csv``.
+
+Run 49 is the release run, ``make signoff`` with ``--release`` on commit
+1c8fc84 from a clean checkout. Both levels pass with the release bars, and
+its figures equal those of run 48.
 
 Runs 50 to 58 (``eco_bench.rst``) and 60 to 78 (``eco_counters.rst``) are
 checks of the loadable counters of release 1.1, made as a functional ECO:

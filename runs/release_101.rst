@@ -41,3 +41,24 @@ The rebuilt check found the committed views, written from the layouts built
 in a working folder, equal to those of the clean checkout. Flat timing gives
 +10.6 ps of setup at SS and +8.9 ps of hold at FF, with +12.8 ps of hold
 inside each bank copy.
+
+Run 49 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the
+release commit 1c8fc84, with an empty build folder, at 8 threads. It took
+76 minutes. Both levels passed under the release bars with no pending row,
+and the record check found every figure within its bound of run 48::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS btb_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        19 of 19 items passed, 0 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS meander_btb: 31 passed; not applicable: frozen, antenna, faults
+    PASS flat-timing: func shift at SS FF
+    PASS scan shift through 16 chains, 9870 flip-flops, as planned
+    PASS scan shift through 17 chains, 44101 flip-flops, as planned
+    FIGURE unknown_control_outputs 0
+    PASS idle_power_ratio 0.0860, idle 2.635 mW of full 30.650 mW, standard cells of the top and the four bank copies (limit 0.15)
+
+Its slack, area and own-check figures equal those of run 48, and so do the
+partition budgets and timing classes that it wrote again: the clone had no
+change after the run.

@@ -10,7 +10,7 @@ port complete the top level (`meander_btb`).
 
 ![Assembled layout of the top level with the contents of its four bank copies](doc/images/meander_btb_assembled_small.png)
 
-**Release 1.0.1** is the commit whose message begins with "Release 1.0.1".
+**Release 1.0.1** is commit 1c8fc84.
 Two whole runs from clean checkouts sign it off: `make signoff
 SIGNOFF_FLAGS=--record` (runs/ run 48) wrote `runs/signoff.csv`, and
 `make signoff SIGNOFF_FLAGS=--release` (run 49) gives **SIGNOFF PASS** at
@@ -104,9 +104,10 @@ through detailed routing and its ECO stage, a gate on the flow's reports
 (slack, router DRC, overflow, placement, supplies, wiring), the early
 constraint runs on the placed designs, the equivalence checks and the own
 floorplan, utilization and Vt checks with their bad inputs, the partition
-budget check's and the assertions' bad inputs. On commit 58789a2 it passed
-in a fresh clone with an empty HOME: 15 steps passed, 0 failed, in 20
-minutes.
+budget check's and the assertions' bad inputs. On commit 1fc1e25 it passed
+in a fresh clone with an empty HOME: 15 steps passed, 0 failed, in 17
+minutes. Later commits change only the README, the release note and the
+run records.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views and
 runs the whole sign-off command at each level, then the own checks:
