@@ -231,10 +231,16 @@ synth: $(foreach level,$(LEVELS),$(level)-synth)
 $(STAGES): %: $(foreach level,$(LEVELS),$(level)-%)
 abstract: btb_bank-abstract
 
-include eco/eco.mk
 include checks/checks.mk
 include checks/flat_timing.mk
 include checks/simulation.mk
 include scripts/ci.mk
 include scripts/ci_gates.mk
+
+# A functional ECO of the routed top is configured by its sign-off
+# configuration, its design description and the patches of eco/. The
+# stage and its rules stay in the flow for the next change.
+ifneq ($(wildcard signoff/meander_btb_eco.toml),)
+include eco/eco.mk
 include eco/layout.mk
+endif

@@ -936,4 +936,11 @@ assertions in the RTL          the review of release 1.0 asked for checks
                                bound (*Meander-BTB interface*, "Sweep and
                                flush"). Synthesis drops assertions, so no
                                logic is added.
+a write to an event counter    the released change that *Meander-BTB
+loads the written value        interface*, "Control registers", already
+                               specifies: software saves and restores the
+                               counters across a context switch. Release
+                               1.1 made it as an ECO of the routed top,
+                               and release 1.2 takes it into the RTL, the
+                               reference model and the bench.
 =============================  ===========================================
