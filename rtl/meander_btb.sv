@@ -658,4 +658,65 @@ module meander_btb #(
     .scan_out        (bank_scan_out[3])
   );
 
+  // bank clock gates
+  // With scan off, a bank's clock may rise at edge e only for one of the
+  // reasons of *Meander-BTB specification*, "Clock gating", held in cycles
+  // e-15 to e+3. Each edge is judged four cycles late, once the cycles after
+  // it are known.
+  localparam int GATE_AFTER = 15;
+  localparam int GATE_AHEAD = 4;
+
+  // The assertion judges from the first edge of the first reset on, since a
+  // simulation may start from any state. Nothing else reads this flag.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      checked <= 1'b1;
+
+  logic                                  fetch_ready;
+  logic [3:0]                            training_outstanding;
+  logic [3:0]                            gate_reason;
+  logic [3:0]                            gate_toggle;
+  logic [3:0]                            gate_toggle_seen;
+  logic [3:0]                            gate_opened;
+  logic [3:0][GATE_AHEAD-1:0]            opened_history;
+  logic [3:0][GATE_AFTER+GATE_AHEAD-1:0] reason_history;
+
+  always_ff @(posedge clk) begin
+    fetch_ready <= fe_ready;
+    training_outstanding <= (training_outstanding | bank_trn_valid) & ~bank_trn_done & ~{4{flush_start}} & {4{reset_n}};
+  end
+
+  always_comb
+    for (int b = 0; b < 4; b++)
+      gate_reason[b] = fetch_ready | bank_trn_valid[b] | training_outstanding[b] | sts_sweep[b] | flush_start | flush_busy
+                     | ~reset_n | ~bank_reset_first[b] | ~bank_reset_mirror[b] | scan_en;
+
+  // a bank's clock rose at the last edge when its toggle moved
+  for (genvar b = 0; b < 4; b++) begin : g_gate
+    logic toggle = 1'b0;
+
+    always_ff @(posedge bank_clk[b])
+      toggle <= ~toggle;
+
+    assign gate_toggle[b] = toggle;
+  end
+
+  always_ff @(posedge clk)
+    gate_toggle_seen <= gate_toggle;
+
+  assign gate_opened = gate_toggle ^ gate_toggle_seen;
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 4; b++) begin
+      opened_history[b] <= {opened_history[b][GATE_AHEAD-2:0], gate_opened[b]};
+      reason_history[b] <= {reason_history[b][GATE_AFTER+GATE_AHEAD-2:0], gate_reason[b]};
+    end
+
+  for (genvar b = 0; b < 4; b++) begin : g_gate_check
+    assert property (@(posedge clk) disable iff (!checked) opened_history[b][GATE_AHEAD-1] !== 1'b1 || (|reason_history[b]) !== 1'b0)
+      else $error("bank %0d clock rose with no reason to open its gate", b);
+  end
+
 endmodule
