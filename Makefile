@@ -28,9 +28,11 @@ stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | sha256sum > $(1).new && \
 btb_bank_VIEWS := build/btb_bank/abstract/btb_bank.lef $(foreach corner,$(CORNERS),build/btb_bank/abstract/btb_bank_$(corner).lib)
 meander_btb_INPUTS := $(btb_bank_VIEWS)
 
-level_inputs = tools/tools.mk flow/stages/open.tcl flow/levels/$(1).tcl \
+level_inputs = tools/tools.mk $(sort $(wildcard tools/$(1)_*.tcl)) flow/stages/open.tcl flow/levels/$(1).tcl \
 	$(sort $(wildcard flow/levels/$(1)/*.tcl)) $(sort $(wildcard constraints/$(1).*.sdc)) $($(1)_INPUTS)
 scan_inputs = $(if $(filter floorplan place cts,$(1)),$(sort $(wildcard flow/scan/*.tcl)))
+# scripts that a stage sources beside its own
+place_stage_inputs := flow/stages/spares.tcl
 
 define synthesis_rules
 build/$(1)/stamps/synth.sum: $$($(1)_INPUTS) FORCE
@@ -46,7 +48,7 @@ endef
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS_PRODUCT)
 define stage_rules
 build/$(1)/stamps/$(2).sum: $(3) FORCE
-	@$$(call stamp,$$@,flow/stages/$(2).tcl $$(call level_inputs,$(1)) $$(call scan_inputs,$(2)) $(3))
+	@$$(call stamp,$$@,flow/stages/$(2).tcl $$(call level_inputs,$(1)) $$(call scan_inputs,$(2)) $$($(2)_stage_inputs) $(3))
 
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sum
 	$$(call layout_stage,$(1),$(2))
@@ -93,9 +95,12 @@ handoff_views = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(HANDOFF)/
 handoff_layout = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).gds \
 	$(if $(handoff_layout_inputs_$(1)),$(HANDOFF)/$(1)/$(1)_alone.gds)
 handoff_spef = $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
-handoff_sdc = $(foreach mode,func shift,$(HANDOFF)/$(1)/$(1).$(mode).sdc)
+# A mode's SDC is one file, or one a corner where the corners chose
+# different reference registers; its list is written with it.
+handoff_sdc = $(foreach mode,func shift,$(or $(strip $(file <build/$(1)/handoff_sdc/$(mode).files)),$(HANDOFF)/$(1)/$(1).$(mode).sdc))
 handoff_pins = $(HANDOFF)/$(1)/$(1).pins.csv
-handoff_groups := views layout spef sdc pins
+handoff_spares = $(HANDOFF)/$(1)/$(1).spares.csv
+handoff_groups := views layout spef sdc pins spares
 
 # the final stage writes the final DEF and GDS beside its database
 $(foreach level,$(LEVELS),$(eval build/$(level)/final.def build/$(level)/final.gds: build/$(level)/finish.odb))
@@ -155,11 +160,26 @@ $$(call handoff_layout,$(1)) &: build/$(1)/stamps/handoff.sum
 $(HANDOFF)/$(1)/$(1)_%.spef: build/signoff/$(1).parasitics/parasitics/%.spef
 	mkdir -p $$(dir $$@) && cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
-	mkdir -p $$(dir $$@) && cp $$< $$@
+# The hand-off SDC is plain: each reference register of the sign-off
+# helper is chosen in a session of one corner and written out by name.
+$(foreach mode,func shift,$(foreach corner,$(CORNERS),
+build/$(1)/handoff_sdc/$(mode)_$(corner).pins: constraints/$(1).$(mode).sdc flow/stages/handoff_sdc.tcl build/$(1)/finish.odb \
+		build/signoff/$(1).parasitics/parasitics/$(corner).spef $(handoff_blocks_$(1))
+	$$(call layout_stage,$(1),handoff_sdc,MODE=$(mode) CORNER=$(corner) \
+		SPEF=build/signoff/$(1).parasitics/parasitics/$(corner).spef $(handoff_block_views_$(1)),_$(mode)_$(corner)))
+
+build/$(1)/handoff_sdc/$(mode).files: $(foreach corner,$(CORNERS),build/$(1)/handoff_sdc/$(mode)_$(corner).pins)
+	$$(call layout_stage,$(1),handoff_sdc,MODE=$(mode) OUTPUT=$(HANDOFF)/$(1) GENERATOR="make $(1)-handoff-sdc",_$(mode))
+	@grep -h '^handoff sdc\|^  ' build/$(1)/logs/handoff_sdc_$(mode).log
+
+$(HANDOFF)/$(1)/$(1).$(mode).sdc $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1).$(mode).$(corner).sdc): \
+		build/$(1)/handoff_sdc/$(mode).files ;)
 
 $(HANDOFF)/$(1)/$(1).pins.csv: build/$(1)/finish.odb scripts/pin_table.py
 	mkdir -p $$(dir $$@) && python3 scripts/pin_table.py build/$(1)/final.def $$@ $$(pin_order_$(1))
+
+$(HANDOFF)/$(1)/$(1).spares.csv: build/$(1)/final.def scripts/spare_table.py
+	mkdir -p $$(dir $$@) && python3 scripts/spare_table.py $$< $$@
 
 $(foreach group,$(handoff_groups),
 $(1)-handoff-$(group): $$(call handoff_$(group),$(1))
@@ -204,7 +224,8 @@ handoff: finish abstract $(foreach level,$(LEVELS),$(level)-handoff) check-gds
 # Committed views for chip integration: the LEF and Liberty views and the
 # pin order of each level, and the pictures of the assembled layout. They
 # are refreshed from the built ones after each final layout.
-committed_views := $(foreach level,$(LEVELS),$(patsubst $(HANDOFF)/%,views/%,$(call handoff_views,$(level)) $(call handoff_pins,$(level))))
+committed_views := $(foreach level,$(LEVELS),$(patsubst $(HANDOFF)/%,views/%,$(call handoff_views,$(level)) $(call handoff_pins,$(level)) \
+	$(call handoff_spares,$(level))))
 $(committed_views): views/%: $(HANDOFF)/% FORCE
 	mkdir -p $(dir $@) && cp $< $@
 
@@ -232,8 +253,11 @@ $(STAGES): %: $(foreach level,$(LEVELS),$(level)-%)
 abstract: btb_bank-abstract
 
 include checks/checks.mk
+include checks/spares.mk
 include checks/flat_timing.mk
+include checks/handoff_sdc.mk
 include checks/simulation.mk
+include checks/contract.mk
 include scripts/ci.mk
 include scripts/ci_gates.mk
 

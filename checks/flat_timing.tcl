@@ -34,25 +34,61 @@ foreach {side check} {max setup min hold} {
     }
 }
 
-# every endpoint timed and every register clocked
+# spare cells of both levels, from their spare tables, by flat name
+proc spare_instances {} {
+    set names {}
+    foreach {level prefixes} {btb_bank {u_bank0/ u_bank1/ u_bank2/ u_bank3/} meander_btb {{}}} {
+        set variable SPARE_TABLE_$level
+        if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+            error "no spare table of $level ($variable)"
+        }
+        set file [open $::env($variable)]
+        set rows 0
+        foreach line [split [read $file] \n] {
+            if {$line eq "" || [string match #* $line] || [string match instance,* $line]} {
+                continue
+            }
+            foreach prefix $prefixes {
+                dict set names $prefix[lindex [split $line ,] 0] 1
+            }
+            incr rows
+        }
+        close $file
+        if {$rows == 0} {
+            error "empty spare table of $level"
+        }
+    }
+    return $names
+}
+
+# Every endpoint is timed and every register clocked, but for the spare
+# flip-flops, whose clock pins are tied until a fix connects them.
 evaluate unconstrained/$run {
     with_output_to_variable text { check_setup -verbose }
     set file [open $prefix.check_setup.txt w]
     puts $file $text
     close $file
+    set spares [spare_instances]
     set counts {}
+    set apart 0
+    set what ""
     foreach line [split $text \n] {
         if {[regexp {^Warning: There (?:is|are) (\d+) (.*?)\.?$} $line -> count what]} {
             dict set counts $what $count
         } elseif {[string match Warning* $line]} {
             error "cannot read check_setup: $line"
+        } elseif {[regexp {^\s+(\S+)/\S+$} $line -> instance] && $what eq "unclocked register/latch pins"
+                  && [dict exists $spares $instance]} {
+            dict incr counts $what -1
+            incr apart
         }
     }
+    set counts [dict filter $counts value {[1-9]*}]
     set figure "check_setup clean"
     if {[dict size $counts]} {
         set figure [join [lmap {what count} $counts { string cat $count " " $what }] ", "]
     }
-    list [expr {[dict size $counts] == 0}] $figure
+    list [expr {[dict size $counts] == 0}] "$figure; $apart spare flip-flop clock pins apart"
 }
 
 # clock arrival, midway between early and late as sign-off counts it

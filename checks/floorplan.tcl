@@ -292,12 +292,19 @@ proc check_layers {block top_layer} {
     return [list [expr {[llength $faults] == 0}] $figure]
 }
 
+# the spare table that the scan item counts the spare flip-flops from
+if {[info exists env(SPARE_TABLE_$level)]} {
+    set spare_table $env(SPARE_TABLE_$level)
+} else {
+    set spare_table views/$level/$level.spares.csv
+}
+
 if {$level eq "btb_bank"} {
     evaluate utilization {check_bank_utilization $block}
     evaluate keepouts {check_keepouts $block}
     evaluate pins {check_pin_sides $block {* north}}
     evaluate srams {check_bank_srams $block}
-    evaluate scan {check_bank_chains $block}
+    evaluate scan {check_bank_chains $block $spare_table}
     evaluate layers {check_layers $block M6}
 } else {
     if {[catch {utilization_pct $block} measured]} {
@@ -313,7 +320,7 @@ if {$level eq "btb_bank"} {
     }}
     evaluate banks {check_bank_placement $block}
     evaluate region_srams {check_region_srams $block}
-    evaluate scan {check_top_chains $block}
+    evaluate scan {check_top_chains $block $spare_table}
     evaluate layers {check_layers $block M7}
 }
 

@@ -182,6 +182,73 @@ proc with_faults {figure faults} {
     return $figure
 }
 
+# spare flip-flops: the instances of the spare table's rows that name a
+# flip-flop member or cell
+proc spare_table_flops {path} {
+    if {![file readable $path]} {
+        error "no spare table $path"
+    }
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set header ""
+    set rows 0
+    set flops {}
+    foreach line $lines {
+        if {[string trim $line] eq "" || [string match #* $line]} {
+            continue
+        }
+        if {$header eq ""} {
+            set header $line
+            if {$header ne "instance,cell,x_um,y_um,group,region"} {
+                error "$path begins with $header, not instance,cell,x_um,y_um,group,region"
+            }
+            continue
+        }
+        set fields [split $line ,]
+        if {[llength $fields] != 6 || ![regexp {^spare_[^_]+_[^_]+_([^_]+)$} [lindex $fields 0] -> member]} {
+            error "a row of $path that is not read: $line"
+        }
+        incr rows
+        if {[string match flop* $member] || [regexp {^S?DF} [lindex $fields 1]]} {
+            lappend flops [lindex $fields 0]
+        }
+    }
+    if {$rows == 0} {
+        error "$path lists no spares"
+    }
+    return $flops
+}
+
+# The spare flip-flops stand apart from the chains. Each must be a scan
+# flip-flop of the design; returns the dict of those found and the faults.
+proc spare_flops {block table} {
+    if {[catch {spare_table_flops $table} names]} {
+        return [list {} [list $names]]
+    }
+    set spares {}
+    set absent {}
+    set wrong {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend absent $name
+        } elseif {[cell_class [$inst getMaster]] ne "scan_flop"} {
+            lappend wrong "$name ([[$inst getMaster] getName])"
+        } else {
+            dict set spares $name 1
+        }
+    }
+    set faults {}
+    if {[llength $absent] > 0} {
+        lappend faults "[llength $absent] spare flip-flops of $table not in the design, first [lindex $absent 0]"
+    }
+    if {[llength $wrong] > 0} {
+        lappend faults "[llength $wrong] spare flip-flops of $table not scan flip-flops, first [lindex $wrong 0]"
+    }
+    return [list $spares $faults]
+}
+
 # registers: every one a scan flip-flop, every one on a chain
 proc register_counts {block} {
     set plain 0
@@ -199,13 +266,15 @@ proc register_counts {block} {
     return [list $plain $scan]
 }
 
-proc check_bank_chains {block} {
+proc check_bank_chains {block table} {
     set chains [setting scan_chains]
     if {$chains != 16} {
         return [list 0 "the flow stitches $chains chains, not 16"]
     }
     lassign [register_counts $block] plain scan
+    lassign [spare_flops $block $table] spares spare_faults
     set chained 0
+    set chained_spares {}
     set lengths {}
     set faults {}
     for {set i 0} {$i < 16} {incr i} {
@@ -217,6 +286,9 @@ proc check_bank_chains {block} {
         foreach element $elements {
             if {[lindex $element 0] eq "cell" && [cell_class [[lindex $element 1] getMaster]] eq "scan_flop"} {
                 incr flops
+                if {[dict exists $spares [[lindex $element 1] getName]]} {
+                    lappend chained_spares "[[lindex $element 1] getName] on chain $i"
+                }
             }
         }
         incr chained $flops
@@ -229,25 +301,33 @@ proc check_bank_chains {block} {
             lappend faults "chain $i ends without a lockup latch"
         }
     }
-    if {$chained != $scan} {
-        set faults [linsert $faults 0 "[expr {$scan - $chained}] scan flip-flops on no chain"]
+    set apart [dict size $spares]
+    if {$chained - [llength $chained_spares] != $scan - $apart} {
+        set faults [linsert $faults 0 "[expr {$scan - $apart - $chained + [llength $chained_spares]}] scan flip-flops on no chain"]
     }
     if {$plain > 0} {
         set faults [linsert $faults 0 "$plain flip-flops without scan"]
     }
+    if {[llength $chained_spares] > 0} {
+        lappend faults "[llength $chained_spares] spare flip-flops on a chain, first [lindex $chained_spares 0]"
+    }
+    lappend faults {*}$spare_faults
     set lengths [lsort -integer $lengths]
-    set figure "[llength $lengths] chains traced, of [lindex $lengths 0] to [lindex $lengths end] flip-flops, $chained of $scan chained"
+    set figure "[llength $lengths] chains traced, of [lindex $lengths 0] to [lindex $lengths end] flip-flops,\
+        [expr {$chained - [llength $chained_spares]}] of [expr {$scan - $apart}] chained, $apart spare flip-flops apart"
     return [list [expr {[llength $faults] == 0}] [with_faults $figure $faults]]
 }
 
 # 16 chains on clk through a top segment and one chain of each bank, one on ahb_clk
-proc check_top_chains {block} {
+proc check_top_chains {block table} {
     set chains [setting scan_chains]
     if {$chains != 16} {
         return [list 0 "the flow stitches $chains chains on clk, not 16"]
     }
     lassign [register_counts $block] plain scan
+    lassign [spare_flops $block $table] spares spare_faults
     set chained 0
+    set chained_spares {}
     set faults {}
     set bank_chains {}
     set crossings 0
@@ -271,6 +351,9 @@ proc check_top_chains {block} {
                 if {[cell_class [$object getMaster]] eq "scan_flop"} {
                     incr flops
                     set previous $object
+                    if {[dict exists $spares [$object getName]]} {
+                        lappend chained_spares "[$object getName] on chain $i"
+                    }
                     if {[clock_root $object] ne $clock} {
                         lappend faults "chain $i holds [$object getName] of clock '[clock_root $object]'"
                     }
@@ -308,12 +391,18 @@ proc check_top_chains {block} {
     if {$crossings == 0} {
         lappend faults "no register samples the other clock, so the crossings were not found"
     }
-    if {$chained != $scan} {
-        set faults [linsert $faults 0 "[expr {$scan - $chained}] scan flip-flops on no chain"]
+    set apart [dict size $spares]
+    if {$chained - [llength $chained_spares] != $scan - $apart} {
+        set faults [linsert $faults 0 "[expr {$scan - $apart - $chained + [llength $chained_spares]}] scan flip-flops on no chain"]
     }
     if {$plain > 0} {
         set faults [linsert $faults 0 "$plain flip-flops without scan"]
     }
-    set figure "$chained of $scan flip-flops on 17 chains, $crossings sample the other clock"
+    if {[llength $chained_spares] > 0} {
+        lappend faults "[llength $chained_spares] spare flip-flops on a chain, first [lindex $chained_spares 0]"
+    }
+    lappend faults {*}$spare_faults
+    set figure "[expr {$chained - [llength $chained_spares]}] of [expr {$scan - $apart}] flip-flops on 17 chains,\
+        $apart spare flip-flops apart, $crossings sample the other clock"
     return [list [expr {[llength $faults] == 0}] [with_faults $figure $faults]]
 }

@@ -1,7 +1,13 @@
-# scan settings of a level, and the strips of each count of flip-flops
-# given after it
+# scan settings of a level, the spare flip-flops of its spare table after
+# -spares, and the strips of each count of flip-flops given after the level
 # The level's settings are read in an interpreter of their own, so that no
 # command in them runs.
+source [file join [file dirname [info script]] scan.tcl]
+set spare_table ""
+if {[lindex $argv 0] eq "-spares"} {
+    set spare_table [lindex $argv 1]
+    set argv [lrange $argv 2 end]
+}
 set level [lindex $argv 0]
 set reader [interp create]
 $reader eval {proc unknown args {}}
@@ -19,6 +25,15 @@ foreach name {scan_chains scan_stitch scan_swaps} {
 puts "chains $scan_chains"
 puts "stitch $scan_stitch"
 puts "swaps [dict keys $scan_swaps]"
+
+# spare flip-flops stand apart from the chains
+if {$spare_table ne ""} {
+    if {[catch {spare_table_flops $spare_table} spares]} {
+        puts stderr $spares
+        exit 1
+    }
+    puts "spares [llength $spares] $spares"
+}
 
 # strips of a count of flip-flops
 # The stitch step cuts its flip-flops into one strip a chain by the rule

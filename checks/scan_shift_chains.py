@@ -237,9 +237,10 @@ def port_width(module, name):
 # flip-flops of its synthesized netlist, and what the scan swap and stitch
 # steps printed in its layout logs. None of it is read from the netlist
 # under test.
-def read_settings(level, counts=()):
+def read_settings(level, counts=(), spares=None):
+    options = ["-spares", spares] if spares else []
     try:
-        result = subprocess.run(["tclsh", "checks/scan_plan.tcl", level, *map(str, counts)],
+        result = subprocess.run(["tclsh", "checks/scan_plan.tcl", *options, level, *map(str, counts)],
                                 capture_output=True, text=True, timeout=60)
     except (OSError, subprocess.TimeoutExpired) as error:
         fail(f"the scan settings of {level} cannot be read: {error}")
@@ -251,6 +252,11 @@ def read_settings(level, counts=()):
         if key == "strips":
             count, *sizes = value.split()
             settings["strips"][int(count)] = [int(size) for size in sizes]
+        elif key == "spares":
+            count, *names = value.split()
+            if int(count) != len(names):
+                fail(f"the scan settings of {level} list {len(names)} spare flip-flops where they count {count}")
+            settings["spares"] = names
         else:
             settings[key] = value
     settings["chains"] = int(settings["chains"])
@@ -344,8 +350,8 @@ def span(lengths):
     return f"{min(lengths)} to {max(lengths)}" if min(lengths) != max(lengths) else f"{min(lengths)}"
 
 
-def bank_plan(build):
-    settings = read_settings("btb_bank")
+def bank_plan(build, spare_table):
+    settings = read_settings("btb_bank", spares=spare_table)
     synthesis = f"{build}/synth.v"
     clocks = synthesized_flops(synthesis, "btb_bank", settings["swaps"])
     count = sum(clocks.values())
@@ -386,9 +392,10 @@ def bank_plan(build):
         f"{count} flip-flops on clk: {synthesis}, and {swapped} swapped by the scan stage in {build}/logs/floorplan.log",
         f"{span(strips)} flip-flops a chain: the strip rule of {settings['stitch']} ({settings['rule']})",
         f"each chain's length as stitched: {report}",
+        f"{len(settings['spares'])} spare flip-flops on no chain: {spare_table}",
     ]
     return {"level": "btb_bank", "count": chains, "total": count, "chains": planned,
-            "faults": faults, "sources": sources}
+            "spares": settings["spares"], "spare_total": len(settings["spares"]), "faults": faults, "sources": sources}
 
 
 # An ECO that adds flip-flops to a layout states in its own log how many it
@@ -398,9 +405,9 @@ def eco_additions(path):
                if (match := re.match(r"scan: (\d+) flip-flops added", line)))
 
 
-def top_plan(bank_build, top_build, top_synth=None, eco_log=None):
-    bank = bank_plan(bank_build)
-    settings = read_settings("meander_btb")
+def top_plan(bank_build, top_build, bank_spares, top_spares, top_synth=None, eco_log=None):
+    bank = bank_plan(bank_build, bank_spares)
+    settings = read_settings("meander_btb", spares=top_spares)
     synthesis = top_synth or f"{top_build}/synth.v"
     clocks = synthesized_flops(synthesis, "meander_btb", settings["swaps"])
     count = sum(clocks.values())
@@ -488,21 +495,27 @@ def top_plan(bank_build, top_build, top_synth=None, eco_log=None):
         f"{settings['stitch']} ({settings['rule']}), and one chain of each of {BANKS} banks",
         f"{total} flip-flops in all: {count} of the top and {BANKS} banks of {bank['total']}",
         f"each chain's length and banks as stitched: {report} and {bank_build}/logs/place.log",
+        f"{len(settings['spares']) + BANKS * len(bank['spares'])} spare flip-flops on no chain: "
+        f"{len(settings['spares'])} of the top in {top_spares} and {len(bank['spares'])} a bank in {bank_spares}",
     ]
     return {"level": "meander_btb", "count": chains + 1, "total": total, "chains": planned,
-            "bank_count": bank["count"], "faults": faults, "sources": sources}
+            "bank_count": bank["count"], "spares": settings["spares"], "bank_spares": bank["spares"],
+            "spare_total": len(settings["spares"]) + BANKS * len(bank["spares"]), "faults": faults, "sources": sources}
 
 
 def plan_command(arguments):
     if arguments.level == "btb_bank":
-        plan = bank_plan(arguments.bank_build)
+        plan = bank_plan(arguments.bank_build, arguments.bank_spares)
     else:
-        plan = top_plan(arguments.bank_build, arguments.top_build, arguments.top_synth, arguments.eco_log)
+        plan = top_plan(arguments.bank_build, arguments.top_build, arguments.bank_spares, arguments.top_spares,
+                        arguments.top_synth, arguments.eco_log)
     with open(arguments.output, "w") as output:
         json.dump(plan, output, indent=1)
 
 
-def trace_level(module, chains, bank_chains, require_latch):
+# The spare flip-flops of the spare table stand apart: each must be a scan
+# flip-flop of the netlist and on no chain.
+def trace_level(module, chains, bank_chains, require_latch, spares):
     tracer = Tracer(module, bank_chains)
     records = {}
     faults = []
@@ -526,10 +539,20 @@ def trace_level(module, chains, bank_chains, require_latch):
     stitched = [flop for record in records.values() for flop in record["flops"]]
     if len(stitched) != len(set(stitched)):
         faults.append("a flip-flop stands in two chains")
-    left = sorted(flops - set(stitched))
+    apart = set(spares) & flops
+    left = sorted(flops - set(stitched) - apart)
     if left and not faults:
         faults.append(f"{len(left)} scan flip-flops are on no chain, first {left[0]}")
-    return records, faults, len(flops)
+    absent = sorted(name for name in spares if name not in module.instances)
+    if absent:
+        faults.append(f"{len(absent)} spare flip-flops of the spare table are not in {module.name}, first {absent[0]}")
+    wrong = sorted(f"{name} ({module.instances[name][0]})" for name in set(spares) - flops if name in module.instances)
+    if wrong:
+        faults.append(f"{len(wrong)} spare flip-flops of the spare table are not scan flip-flops in {module.name}, first {wrong[0]}")
+    chained = sorted(apart & set(stitched))
+    if chained:
+        faults.append(f"{len(chained)} spare flip-flops of {module.name} are on a chain, first {chained[0]}")
+    return records, faults, len(flops - apart), len(apart)
 
 
 def trace_command(arguments):
@@ -539,10 +562,11 @@ def trace_command(arguments):
     bank = Netlist(arguments.bank).modules.get("btb_bank")
     if bank is None:
         fail(f"{arguments.bank}: no module btb_bank")
-    bank_records, bank_faults, bank_flops = trace_level(bank, bank_chains, {}, True)
+    bank_spares = plan["bank_spares"] if arguments.level == "meander_btb" else plan["spares"]
+    bank_records, bank_faults, bank_flops, bank_apart = trace_level(bank, bank_chains, {}, True, bank_spares)
     lines = []
     if arguments.level == "btb_bank":
-        records, faults, flops = bank_records, bank_faults, bank_flops
+        records, faults, flops, apart = bank_records, bank_faults, bank_flops, bank_apart
     else:
         if bank_faults:
             lines += [f"FAULT btb_bank {fault}" for fault in bank_faults]
@@ -552,8 +576,9 @@ def trace_command(arguments):
         banks = [name for name, (cell, _) in top.instances.items() if cell == "btb_bank"]
         if len(banks) != BANKS or not all(BANK_PATTERN.fullmatch(name) for name in banks):
             lines.append(f"FAULT the top holds banks {sorted(banks)}, not u_bank0 to u_bank{BANKS - 1}")
-        records, faults, flops = trace_level(top, plan["count"], {"btb_bank": bank_records}, False)
+        records, faults, flops, apart = trace_level(top, plan["count"], {"btb_bank": bank_records}, False, plan["spares"])
         flops += len(banks) * bank_flops
+        apart += len(banks) * bank_apart
         for chain, record in records.items():
             entered = [step for step in record["route"] if "[" in step]
             if chain < plan["count"] - 1 and len({step.split("[")[0] for step in entered}) != BANKS:
@@ -562,6 +587,7 @@ def trace_command(arguments):
                 faults.append(f"chain {chain} on ahb_clk enters {entered}")
     lines += [f"FAULT {fault}" for fault in faults]
     lines.append(f"flops {flops}")
+    lines.append(f"spares {apart}")
     for chain in range(plan["count"]):
         record = records.get(chain)
         if record is None:
@@ -601,12 +627,15 @@ def read_chains(path):
     traced = {}
     faults = []
     flops = None
+    spares = None
     for line in open(path):
         fields = line.split()
         if fields[0] == "FAULT":
             faults.append(line[6:].strip())
         elif fields[0] == "flops":
             flops = int(fields[1])
+        elif fields[0] == "spares":
+            spares = int(fields[1])
         elif fields[0] == "chain":
             chain = int(fields[1])
             if fields[2] == "missing":
@@ -617,7 +646,7 @@ def read_chains(path):
                 traced[chain] = (int(fields[3]), int(fields[5]), text, [step for step in route if "[" in step])
         else:
             fail(f"{path}: a line that is not read: {line.strip()}")
-    return traced, faults, flops
+    return traced, faults, flops, spares
 
 
 # length and polarity from the walking one
@@ -633,7 +662,7 @@ def measure(stimulus, response):
 def compare_command(arguments):
     with open(arguments.plan) as file:
         plan = json.load(file)
-    traced, faults, flops = read_chains(arguments.chains)
+    traced, faults, flops, spares = read_chains(arguments.chains)
     inputs, outputs = read_log(arguments.log)
     count = plan["count"]
     planned = {int(chain): entry for chain, entry in plan["chains"].items()}
@@ -649,6 +678,9 @@ def compare_command(arguments):
         failed.append("structure")
     if flops != plan["total"]:
         print(f"FAIL structure the netlist holds {flops} scan flip-flops where the plan has {plan['total']}")
+        failed.append("structure")
+    if spares != plan["spare_total"]:
+        print(f"FAIL structure the netlist holds {spares} spare flip-flops apart where the spare tables have {plan['spare_total']}")
         failed.append("structure")
     extra = sorted(set(inputs) - set(range(count)))
     if extra:
@@ -723,10 +755,11 @@ def compare_command(arguments):
     passing = count - len({chain for chain in failed if isinstance(chain, int)})
     print(f"FIGURE scan_chains {passing} of {count} pass")
     print(f"FIGURE scan_flops {shifted}")
+    print(f"FIGURE spare_flops {spares}")
     if failed:
         print(f"{len(failed)} item(s) failed")
         sys.exit(1)
-    print(f"PASS scan shift through {count} chains, {shifted} flip-flops, as planned")
+    print(f"PASS scan shift through {count} chains, {shifted} flip-flops, as planned, {spares} spare flip-flops apart")
 
 
 def main():
@@ -738,6 +771,8 @@ def main():
     plan.add_argument("--top-build")
     plan.add_argument("--top-synth")
     plan.add_argument("--eco-log")
+    plan.add_argument("--bank-spares", required=True, help="the bank's spare table")
+    plan.add_argument("--top-spares", help="the top's spare table")
     plan.add_argument("--output", required=True)
     trace = commands.add_parser("trace")
     trace.add_argument("--level", choices=("btb_bank", "meander_btb"), required=True)
@@ -752,8 +787,8 @@ def main():
     compare.add_argument("--minimum", type=int, default=64)
     arguments = parser.parse_args()
     if arguments.command == "plan":
-        if arguments.level == "meander_btb" and not arguments.top_build:
-            parser.error("the top needs --top-build")
+        if arguments.level == "meander_btb" and not (arguments.top_build and arguments.top_spares):
+            parser.error("the top needs --top-build and --top-spares")
         plan_command(arguments)
     elif arguments.command == "trace":
         if arguments.level == "meander_btb" and not arguments.top:

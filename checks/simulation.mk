@@ -9,9 +9,10 @@ simulation := build/checks/simulation
 simulation_models := build/checks/models/cells.v $(wildcard macros/*.sv)
 
 # The scan plan of a level comes from its build folder (the synthesized
-# netlist and the logs of the scan swap and stitch steps) and from its flow
-# settings, not from the netlist under test. They are read as they stand and
-# never rebuilt from here.
+# netlist and the logs of the scan swap and stitch steps), from its flow
+# settings and from its spare table (SPARE_TABLE_<level>, whose flip-flops
+# stay off the chains), not from the netlist under test. They are read as
+# they stand and never rebuilt from here.
 BANK_BUILD ?= build/btb_bank
 TOP_BUILD ?= build/meander_btb
 
@@ -20,6 +21,7 @@ TOP_BUILD ?= build/meander_btb
 # $(call scan_shift,LEVEL,FOLDER,BANK_NETLIST[,TOP_NETLIST])
 scan_shift = $(call need,SIM_GATES)mkdir -p $(2) && rm -f $(2)/plan.json $(2)/chains.txt $(2)/scan_shift.report && \
 	python3 checks/scan_shift_chains.py plan --level $(1) --bank-build $(BANK_BUILD) $(if $(4),--top-build $(TOP_BUILD)) \
+		--bank-spares $(SPARE_TABLE_btb_bank) $(if $(4),--top-spares $(SPARE_TABLE_meander_btb)) \
 		$(SCAN_PLAN_FLAGS) --output $(2)/plan.json && \
 	python3 checks/scan_shift_chains.py trace --level $(1) --plan $(2)/plan.json --bank $(3) $(if $(4),--top $(4)) \
 		--output $(2)/chains.txt > $(2)/plusargs.txt && \
@@ -122,14 +124,17 @@ check-bad-reset-x: $(bad)/reset/meander_btb.v $(bad)/reset/btb_bank.v $(simulati
 # run that reaches it with its own assertion and no other, while the RTL as
 # it stands passes the same run. No run of the sign-off bench makes a
 # first-level write in the cycle of a flush, so that fault runs the flush
-# test with seed 3, whose draws make one in this simulator.
-assertion_cases := assert_l1_clock_bad assert_flush_valid_bad assert_flush_edge_bad
+# test with seed 3, whose draws make one in this simulator. The bank gate
+# fault opens bank 2 for a training to bank 3 at the head of the queue.
+assertion_cases := assert_l1_clock_bad assert_flush_valid_bad assert_flush_edge_bad assert_bank_gate_bad
 assertion_run_assert_l1_clock_bad := +test=workload
 assertion_run_assert_flush_valid_bad := +test=flush +seed=3
 assertion_run_assert_flush_edge_bad := +test=sets
+assertion_run_assert_bank_gate_bad := +test=training
 assertion_text_assert_l1_clock_bad := first-level row clock of set [0-9]+ way [0-9]+ rose with its write enable low
 assertion_text_assert_flush_valid_bad := first-level valid bit set after a flush
 assertion_text_assert_flush_edge_bad := flush edge F outside its bound against the FLUSH write
+assertion_text_assert_bank_gate_bad := bank [0-3] clock rose with no reason to open its gate
 
 assertions := $(simulation)/assertions
 assertion_inputs := $(top_sources) $(bench_sources) $(macro_models) build/checks/models/cells.v
@@ -162,6 +167,7 @@ check-bad-assertions: $(foreach case,$(assertion_cases),tests/cases/$(case).patc
 	@$(call need,SIM_RTL)$(call expect_assertion,assert_l1_clock_bad)
 	@$(call expect_assertion,assert_flush_valid_bad)
 	@$(call expect_assertion,assert_flush_edge_bad)
+	@$(call expect_assertion,assert_bank_gate_bad)
 
 .PHONY: btb_bank-scan-shift meander_btb-scan-shift scan-shift btb_bank-reset-x meander_btb-reset-x reset-x meander_btb-reset-x-rtl \
 	check-bad-scan-shift check-bad-reset-x check-bad-assertions

@@ -68,16 +68,20 @@ set_output_delay {*}$fabric -max 100 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
 
 # bank output minimums
-# The bank's constraints assume that the top adds at least 25 ps behind
-# trn_done and sts_sweep, and 20 ps behind the responses, past the mean clock
-# arrival at the bank's registers. The bank's view launches an output at its
-# clock pin, so each path from a bank output gets a minimum of the larger
-# budget, 25 ps, plus the bank's own clock-to-output past that arrival (38 ps
-# at most at FF), plus the 10 ps margin by which the budgets were derived,
-# less the 8 ps of hold uncertainty that the check adds again, plus 5 ps
-# because the bank's view reads these paths about 3 ps faster than flat.
-set bank_outputs [get_pins {u_bank*/rsp0_* u_bank*/rsp1_* u_bank*/trn_done u_bank*/sts_sweep}]
-set_min_delay 70 -through $bank_outputs
+# The bank's constraints assume that the top adds at least 20 ps behind the
+# responses and 25 ps behind trn_done and sts_sweep, past the mean clock
+# arrival at the bank's registers. With the budgets' own rule (the least
+# share less the larger of 20% and 10 ps, rounded down to 5 ps) the top must
+# give at least 30 and 35 ps. A minimum delay through a bank output counts
+# the hold slack, which is the top's share plus the bank's share less the
+# 8 ps of hold uncertainty. The bank's view puts its share, its
+# clock-to-output past the mean clock arrival of 146.1 ps at FF, at 59.1 ps
+# at most for the responses, 57.5 ps for trn_done and 53.9 ps for
+# sts_sweep, so each group's minimum is its need less 8 ps plus that share,
+# rounded up.
+set_min_delay 82 -through [get_pins {u_bank*/rsp0_* u_bank*/rsp1_*}]
+set_min_delay 85 -through [get_pins u_bank*/trn_done]
+set_min_delay 81 -through [get_pins u_bank*/sts_sweep]
 
 # scan links into the banks
 # In this mode scan_en is 0, and every bank's scan_en pin is driven from it.

@@ -140,8 +140,23 @@ The merge keeps the bank's copies of the kit's cells and vias under names
 with a ``$1`` suffix (152 cells), and the check shows that each equals the
 top's cell of the same name.
 
-The SDC files source the sign-off command's helper for port delays at the
-mean clock arrival, so that command must be installed where they are read.
+The hand-off SDC files are plain SDC and need no part of the sign-off
+command. Each holds the text of the level's constraints without the line
+that sources the command's helper, and each port budget names its reference
+register by its clock pin (``-reference_pin``): the register whose clock
+arrival lies nearest the mean arrival at the level's registers, chosen in a
+timing session of one corner on the final layout with that corner's
+sign-off SPEF. Where SS, TT and FF choose the same registers, a mode has
+one file, ``<level>.<mode>.sdc``. Otherwise it has one for each corner,
+``<level>.<mode>.<corner>.sdc``, which the chip reads in its timing of that
+corner only. On the layouts of release 1.1 the corners chose different
+registers, so both levels have one file for each mode and corner, and the
+manifest lists them. The first line of each file names the corners that
+chose its registers. ``make check-handoff-sdc`` times each file against the
+level's constraints, and the run record *Plain hand-off constraints* gives
+the registers and how far the budgets move with another choice, up to
+16 ps at the top's ports with the registers that the sign-off command's own
+timer chooses.
 
 Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -170,6 +185,70 @@ that release 1.0.1 keeps building and signing off from the same checkout.
 A chip that takes release 1.1 replaces every view of the top, the LEF
 included, with those of ``views/meander_btb_eco/`` and
 ``build/handoff/meander_btb_eco/``.
+
+Integration contract
+--------------------
+
+Release 1.2 lays out both levels again, but the ports, pin shapes, pin order
+and outline of each level stay those of release 1.1, so the chip's
+floorplan and its wiring to the block carry over unchanged. The LEF views
+and pin tables of release 1.1 are kept under ``views/release_1.1/``, copied
+unchanged from that release's committed views of ``btb_bank`` and of the
+ECO's top, whose cell is ``meander_btb``.
+
+``checks/contract.py`` compares a level's LEF view and pin table with those
+of release 1.1 and prints a line for each item, which passes only when the
+two are equal.
+
+==================  ==========================================================
+Item                Held to release 1.1
+==================  ==========================================================
+``outline``         the macro's name, size, origin, class, foreign cell and
+                    symmetry
+``pins``            the set of pins, the supply pins included
+``pin_directions``  the direction and use of every pin
+``pin_shapes``      the layer and rectangle of every shape of every port of
+                    every pin, in any order within the pin
+``pin_table``       the direction, edge, layer and position of every port in
+                    the pin table
+``pin_order``       the order number and port of each row of the pin table,
+                    row by row
+==================  ==========================================================
+
+A failed item names the first pin or row that differs, with its value in
+release 1.1 and in the checked view. Comment lines, such as the first line
+that names the generator, are not compared. The obstructions are read but
+not compared. A missing file, or a statement or row in it that the check
+does not read, such as an antenna statement inside a pin, fails every item
+that the file feeds, and the line of the failure names the statement.
+
+``make check-contract`` checks the hand-off views under
+``build/handoff/<level>/``, or under the folder that ``CONTRACT_BUILT``
+names, and ``make signoff`` runs it after the sign-off runs. It reads the
+views as they are and builds none. ``make check-contract-committed`` checks
+the committed views under ``views/<level>/``, needs no build and runs in
+CI. The committed views of both levels are those of release 1.0.1, and
+they pass every item, because they differ from those of release 1.1 only
+in the line that names the generator.
+
+``make check-bad-contract`` runs the check on the bad inputs below and
+passes only when each fails on exactly the items given. It runs in CI. The
+transforms of ``tests/cases/`` are applied to copies of the bank's views of
+release 1.1 under ``build/checks/contract/``.
+
+=============================  ===========================================  ===================================
+Bad input                      Fault                                        Items that must fail
+=============================  ===========================================  ===================================
+``contract_moved_pin.sed``     ``lk0_block[10]`` moved by one M5 track      ``pin_shapes``, naming
+                               (0.048 um) east along the bank's north edge  ``lk0_block[10]`` with its old and
+                                                                            new rectangle
+``contract_swapped_rows.awk``  rows 13 and 14 of the bank's pin table       ``pin_order``, at row 13
+                               swapped
+``contract_antenna.sed``       an antenna statement inside the bank's pin   the four items of the LEF view, as
+                               ``trn_done``                                 not evaluated
+no file                        a pin table that does not exist              ``pin_table`` and ``pin_order``, as
+                                                                            not evaluated
+=============================  ===========================================  ===================================
 
 Port budgets
 ------------

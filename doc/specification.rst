@@ -423,6 +423,19 @@ gate for edge *e* only when none of the following held in any of the cycles
 ``sts_sweep`` resets to 1, so the gate also stays open through the sweep
 after reset.
 
+An assertion in the RTL bounds each gate from the other side. With
+``scan_en`` low, a bank's clock may rise at edge *e* only when one of the
+reasons above held for that bank in one of the cycles *e*\ -15 to *e*\ +3.
+A training counts from its request at the bank's port until its
+``trn_done``. The bound reaches five cycles further back than the list
+because every reason reaches the gate through registers and a hold count,
+and three cycles past *e* because a training opens its bank's gate while
+it waits at the head of the queue. A window is taken as ``fe_ready`` high
+in the cycle before, since the gates open on the pin register of
+``fe_ready``. A gate that opens while fetch is ready and no window is
+transferred, as after a core reset before the first front-end redirect,
+is therefore not reported.
+
 Inside a bank, each pipeline stage is gated by its valid bit, and each
 first-level row (a set and a way) by its write enable. The valid bits are
 kept apart from the rows, because a flush clears all of them at one edge.
@@ -885,6 +898,90 @@ a SRAM. It is neither the full-load nor the idle power, so the idle ratio
 is taken from the own check's separate spans, and the command's figure
 serves the drop check, which it bounds from above in total.
 
+Spare cells
+-----------
+
+From release 1.2 on, each level carries spare cells, placed with the design,
+so that a fix found after the base layers are made can be made in metal
+alone. A spare's inputs are tied low by its group's tie cell and its outputs
+are open, so it switches never and leaks only. A fix cuts a tie wire and
+connects the spare in metal.
+
+Every group holds the same 19 cells. They are the cells that a fix at either
+level most often needs, in the sizes that synthesis and repair use most.
+
+==========================  =====  ============================================
+Cell                        Count  Use in a fix
+==========================  =====  ============================================
+``SDFHx1`` scan flip-flop   2      a register or pipeline stage; the kind that
+                                   carries every register at both levels
+``ICGx1`` clock gate        1      gating a new or changed register group
+``NAND2x1``, ``NAND3x1``    1, 1   decodes and enables
+``NOR2x1``, ``NOR3x1``      1, 1   decodes and enables
+``AOI21x1``, ``AOI22x1``    1, 1   and-or terms of next-state logic
+``OAI21x1``, ``OAI22x1``    1, 1   or-and terms of next-state logic
+``AO22x1``                  1      a 2-to-1 multiplexer with an inverter on
+                                   the select; the kit has no multiplexer cell
+``XOR2x1``                  1      compares and parity
+``INVx2``                   2      polarity and the multiplexer's select
+``BUFx2``, ``BUFx4``        2, 1   repeaters and hold delay
+``TIELOx1``                 1      holds every input of the group low
+==========================  =====  ============================================
+
+All are RVT, the default flavour of both levels. A spare leaks for the life
+of the part, and RVT leaks about a seventh of LVT at SS, so the spares cost
+the idle limit almost nothing. A threshold voltage cannot change in metal,
+and a fix on a tight path can use two spares in parallel or the BUFx4.
+
+The groups stand on a grid over every placement region of the level, with
+more groups among the cells of the control units, where fixes of function
+are most likely. A group's centre lies at most the level's pitch from the
+next group's, so a fix finds a group within that distance of any cell.
+
+=================  ==========================================  ==========
+Level              Grid                                        Pitch
+=================  ==========================================  ==========
+``btb_bank``       the rows above the SRAMs (6 x 2), the rows  25 um
+                   west and east of the SRAMs and both pin
+                   channels (1 x 2 each), about 24 um apart
+``meander_btb``    the band (10 x 2), about 30 um apart; a     32 um
+                   group under a region SRAM moves to the
+                   SRAM's nearer side
+=================  ==========================================  ==========
+
+In a bank two more groups stand by each of the lookup, training and
+response port registers, the first-level control, the second-level compare
+and the training merge. At the top one more group stands by each of the
+control registers, the AHB slave and the issue, check and training units.
+
+A control unit's extra groups stand at the median row of its registers,
+spread along their x order, so they follow the unit wherever placement puts
+it. The number is about 2% of the level's placed cells: 32 groups and 608
+cells in a bank, 25 groups and 475 cells at the top.
+
+The spares are placed by the flow after global placement and before
+detailed placement, which makes them legal with the rest. They are then
+held: the combinational spares and the tie nets are dont_touch, and every
+spare is FIRM, so no later stage sizes, moves or removes one. The
+flip-flops and the clock gate are held by their placement status alone,
+because a dont_touch flip-flop stops the tree builder. Their clock pins are
+tied low, so the tree builder never counts them as sinks, and a fix
+connects a used flip-flop to the nearest leaf of the tree in metal. Each
+level hands over a table of its spares (instance, cell, position, group
+and region), which the own check ``make <level>-check-spares`` holds to the
+layout.
+
+A spare flip-flop is on no scan chain. The scan plan, the floorplan check
+and the scan shift simulation count the spares apart, from the spare table,
+and fail on any other flip-flop without scan or off a chain. A fix that uses
+a spare flip-flop brings it into a chain in metal. It cuts the chain
+between two neighbouring flip-flops on the same leaf of the tree, connects
+the first one's output to the spare's ``SI``, the spare's ``QN`` to the
+second one's ``SI``, and the spare's ``SE`` to that leaf's ``scan_en``
+branch. The chain grows by one and its inversion count changes by one,
+since ``SDFHx1`` has only an inverted output. The fix then takes the cell
+off the spare table, so that the scan checks count it as chained.
+
 Size
 ----
 
@@ -936,11 +1033,21 @@ assertions in the RTL          the review of release 1.0 asked for checks
                                bound (*Meander-BTB interface*, "Sweep and
                                flush"). Synthesis drops assertions, so no
                                logic is added.
-a write to an event counter    the released change that *Meander-BTB
-loads the written value        interface*, "Control registers", already
-                               specifies: software saves and restores the
-                               counters across a context switch. Release
-                               1.1 made it as an ECO of the routed top,
-                               and release 1.2 takes it into the RTL, the
-                               reference model and the bench.
+an assertion that a bank's     an idle bank's gate could open with no
+clock rises only for a reason  reason, and no check saw it: the ports do
+to open its gate               not show the extra clock pulses, and an
+                               assertion on the gate cell alone cannot
+                               see an enable that is raised in error (the
+                               ``head_bank`` survivor of the mutants). The
+                               assertion holds each bank's clock to the
+                               reasons of "Clock gating". Synthesis drops
+                               it, and the synthesized netlist is
+                               unchanged.
+a write to an event counter    the released change that the interface
+loads the written value        already specifies
+                               (*Meander-BTB interface*, "Control
+                               registers"). Release 1.1 made it as an ECO
+                               of the routed top, and release 1.2 takes it
+                               into the RTL, the reference model and the
+                               bench.
 =============================  ===========================================

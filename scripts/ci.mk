@@ -1,6 +1,6 @@
 # CI runs these steps in order and counts each as passed or failed
 CI_STEPS := ci-lock ci-bench-btb_bank ci-bench-meander_btb ci-mutants-btb_bank ci-mutants-meander_btb eco flow-gate ci-early-btb_bank ci-early-meander_btb \
-	btb_bank-equiv meander_btb-equiv checks-layout checks-bad check-bad-flow-gate check-bad-assertions
+	btb_bank-equiv meander_btb-equiv checks-layout checks-bad check-bad-flow-gate check-bad-assertions check-contract-committed check-bad-contract btb_bank-check-spares meander_btb-check-spares check-bad-spares
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -34,7 +34,7 @@ signoff: finish abstract handoff
 	@status=0; \
 	signoff run signoff/btb_bank.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/meander_btb.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k flat-timing scan-shift reset-x checks-power timing-classes partition-budgets || status=1; \
+	$(MAKE) -k CHECK_STAGE=finish flat-timing scan-shift reset-x checks-power timing-classes partition-budgets check-contract btb_bank-check-spares meander_btb-check-spares || status=1; \
 	exit $$status
 
 .PHONY: ci ci-lock signoff

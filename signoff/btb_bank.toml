@@ -141,3 +141,7 @@ built = "build/handoff/btb_bank/*.lib"
 [[rebuilt]]
 committed = "views/btb_bank/*.pins.csv"
 built = "build/handoff/btb_bank/*.pins.csv"
+
+[[rebuilt]]
+committed = "views/btb_bank/*.spares.csv"
+built = "build/handoff/btb_bank/*.spares.csv"

@@ -95,6 +95,53 @@ set routing_adjustment 0.25
 # placement
 set place_density 0.68
 
+# spare cells
+# Groups stand on a grid of about 24 um over the rows above the SRAMs, the
+# rows beside them and both pin channels, and two more groups sit among the
+# cells of each control unit. The specification's spare-cell plan gives the
+# reasons. No group stands farther than spare_pitch from the next.
+set spare_grid 24
+set spare_pitch 25
+set spare_regions {
+    north {0.54 44.8 143.96 100.17}
+    west {0.54 0.27 26.4 43.75}
+    channel0 {45.2 0.27 54.5 43.75}
+    channel1 {90.0 0.27 99.4 43.75}
+    east {118.1 0.27 143.96 43.75}
+}
+set spare_unit_groups 2
+set spare_units {
+    lookup {lk0_*_q* lk1_*_q*}
+    training {trn_*_q*}
+    response {rsp0_* rsp1_*}
+    first {u_l1.valid* u_l1.pointer* u_l1.choice_* u_l1.write_* u_l1.invalidate_* u_l1.read_active*}
+    second {u_l2.*}
+    merge {u_train.*}
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_members {
+    flop0 SDFHx1_ASAP7_75t_R
+    flop1 SDFHx1_ASAP7_75t_R
+    gate ICGx1_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nand3 NAND3x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    nor3 NOR3x1_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R
+    oai21 OAI21x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    mux AO22x1_ASAP7_75t_R
+    xor XOR2x1_ASAP7_75t_R
+    inv0 INVx2_ASAP7_75t_R
+    inv1 INVx2_ASAP7_75t_R
+    buf0 BUFx2_ASAP7_75t_R
+    buf1 BUFx2_ASAP7_75t_R
+    buf2 BUFx4_ASAP7_75t_R
+}
+set spare_row_width 6.0
+set spare_clearance 2.0
+
 # scan
 set scan_stitch flow/scan/stitch.tcl
 set scan_reorder flow/scan/reorder.tcl

@@ -129,6 +129,48 @@ set routing_adjustment 0.25
 # placement
 set place_density 0.60
 
+# spare cells
+# Groups stand on a grid of about 30 um over the band, where the region
+# SRAMs push a group to their west or east side, and one more group sits
+# among the cells of each control unit. The specification's spare-cell plan
+# gives the reasons. No group stands farther than spare_pitch from the next.
+set spare_grid 30
+set spare_pitch 32
+set spare_regions {
+    band {0.0 100.44 300.996 150.66}
+}
+set spare_unit_groups 1
+set spare_units {
+    control {u_csr.*}
+    ahb {u_ahb.*}
+    issue {u_issue.*}
+    check {u_check.*}
+    train {u_train.*}
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_members {
+    flop0 SDFHx1_ASAP7_75t_R
+    flop1 SDFHx1_ASAP7_75t_R
+    gate ICGx1_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nand3 NAND3x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    nor3 NOR3x1_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R
+    oai21 OAI21x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    mux AO22x1_ASAP7_75t_R
+    xor XOR2x1_ASAP7_75t_R
+    inv0 INVx2_ASAP7_75t_R
+    inv1 INVx2_ASAP7_75t_R
+    buf0 BUFx2_ASAP7_75t_R
+    buf1 BUFx2_ASAP7_75t_R
+    buf2 BUFx4_ASAP7_75t_R
+}
+set spare_row_width 6.0
+set spare_clearance 2.0
+
 # scan
 # sixteen chains on clk, each through a top segment and one chain of every
 # bank, and one chain on ahb_clk
@@ -153,3 +195,26 @@ set tree_blocks {btb_bank fakeram7_256x34}
 set clock_max_skew 30
 set clock_max_slew 40
 set hold_margin 5
+
+# Hold repair buffers only the ends that miss the margin. The router's own
+# option for it stands with the tool (tools/meander_btb_hold.tcl).
+source tools/meander_btb_hold.tcl
+
+# Without padding, ends that met the margin at the global routes can fall
+# below it on the routed wires, so the last hold misses are repaired there.
+set route_repair 1
+set route_setup_margin 5
+
+# The flat run counts the top's port budgets from a bank register, whose
+# early clock at FF comes through the bank's own tree about 14 ps before
+# that of the register that the top's own session takes. The inputs are
+# therefore repaired with 15 ps more hold in hand than the other ends.
+set input_hold_in_hand 15
+
+# Hold buffers that the routed wires no longer need come out at the ECO
+# stage. A buffer stays unless the path keeps 12 ps after it is gone: the
+# hold margin, about 5 ps by which the flow's bank view reads the bank's
+# outputs faster than the hand-off view that sign-off times, and the wires
+# of the nets routed again.
+set trim_hold_buffers 1
+set trim_hold_margin 12

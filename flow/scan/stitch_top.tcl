@@ -78,8 +78,30 @@ proc clocked_flops {block port} {
 
 # The first stage of a synchronizer may feed only its second stage, so it
 # never stands last in a segment, where it would drive a latch or a port.
+# Nor does any other register that samples a register of the other clock,
+# such as the read data that the AHB side takes from the core side.
 proc first_stage {inst} {
-    string match *_sync.first* [$inst getName]
+    if {[string match *_sync.first* [$inst getName]]} {
+        return 1
+    }
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$cell findITerm A] getNet]
+            continue
+        }
+        if {[dict exists $::flop_clock $cell] && [dict exists $::flop_clock $inst]} {
+            return [expr {[dict get $::flop_clock $cell] ne [dict get $::flop_clock $inst]}]
+        }
+        return 0
+    }
+    return 0
 }
 
 proc keep_first_stage_inside {path} {
@@ -92,6 +114,14 @@ proc keep_first_stage_inside {path} {
         error "scan: a segment holds only first stages of synchronizers"
     }
     return $path
+}
+
+# the clock of every scan flip-flop, to find those that sample the other one
+set flop_clock {}
+foreach port {clk ahb_clk} {
+    foreach inst [clocked_flops $block $port] {
+        dict set flop_clock $inst $port
+    }
 }
 
 # bank chains

@@ -127,7 +127,7 @@ estimate_parasitics -placement
 follow_tree
 
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

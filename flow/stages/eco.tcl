@@ -41,11 +41,52 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
 }
 puts "eco: [llength $removed] hold buffers taken off late paths"
 
-# with no instance named, remove_buffers would take every buffer out
-if {[llength $removed]} {
+# hold buffers past their need
+# Hold repair on estimated and global-route wires leaves some paths with
+# more hold slack on the routed wires than their margin. A level that sets
+# trim_hold_buffers has each hold buffer taken out, one at a time with the
+# timing brought up to date, while the worst hold slack through it, at every
+# corner, less its own delay keeps trim_hold_margin.
+proc least_arrival {pin} {
+    expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+}
+
+set trimmed {}
+if {[info exists trim_hold_buffers] && $trim_hold_buffers} {
+    set candidates [lsort [lmap inst [get_cells hold*] {get_full_name $inst}]]
+    set before [net_shapes]
+    global_route -start_incremental
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+    }
+    foreach name $candidates {
+        if {$name in $removed} {
+            continue
+        }
+        set output [get_pins $name/Y]
+        set slack [get_property $output slack_min]
+        if {![string is double -strict $slack]} {
+            continue
+        }
+        set delay [expr {[least_arrival $output] - [least_arrival [get_pins $name/A]]}]
+        if {$slack - $delay >= $trim_hold_margin} {
+            remove_buffers $name
+            lappend trimmed $name
+        }
+    }
+    puts "eco: [llength $trimmed] hold buffers past their need taken out, of [llength $candidates]"
+    set removed [concat $removed $trimmed]
+    if {![llength $removed]} {
+        global_route -end_incremental
+    }
+} elseif {[llength $removed]} {
     set before [net_shapes]
     global_route -start_incremental
     remove_buffers {*}$removed
+}
+
+# with no instance named, remove_buffers would take every buffer out
+if {[llength $removed]} {
     detailed_placement
     check_placement
     puts "eco: [unroute_changed $before] nets routed again"

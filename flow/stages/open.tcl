@@ -1,4 +1,9 @@
 set build $::env(BUILD)
+
+# options of every hold repair, which a level may add to
+if {![info exists hold_repair_options]} {
+    set hold_repair_options {}
+}
 file mkdir $build/reports
 set_thread_count $::env(THREADS)
 
@@ -45,6 +50,12 @@ proc follow_tree {} {
     set ::clock_tree_built 1
     read_sdc $sdc_files(func)
     set_propagated_clock [all_clocks]
+
+    # A level may repair its inputs' hold with more in hand than the margin.
+    # A minimum delay on a path takes that much more hold slack.
+    if {[info exists ::input_hold_in_hand]} {
+        set_min_delay $::input_hold_in_hand -from [all_inputs -no_clocks]
+    }
 }
 
 # a level's own step for a stage, where it has one

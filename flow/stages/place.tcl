@@ -17,9 +17,17 @@ if {[info exists scan_stitch]} {
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 global_placement -timing_driven -routability_driven -density $place_density
+source flow/stages/spares.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# the spares keep their legal places from here on
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 check_placement
 
 estimate_parasitics -placement

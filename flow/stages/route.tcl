@@ -23,7 +23,7 @@ if {[info exists route_repair] && $route_repair} {
     set before [net_shapes]
 
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     repair_timing -setup -setup_margin $route_setup_margin
     detailed_placement
     check_placement
