@@ -4,6 +4,8 @@ LAYOUT := laypnr
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 PICTURE := openroad
+# timing sessions of the hand-off constraints, one thread each as at sign-off
+STA_SESSION = openroad -no_init -no_splash -threads 1 -exit
 
 # $(call synthesize,LEVEL,SOURCES)
 synthesize = mkdir -p build/$(1)/logs && \
