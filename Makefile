@@ -135,6 +135,12 @@ $(foreach level,$(LEVELS),$(eval $(call extraction_rules,$(level))))
 # the top's views take the bank's hand-off views, as its sign-off does
 handoff_blocks_meander_btb := $(foreach corner,$(CORNERS),$(HANDOFF)/btb_bank/btb_bank_$(corner).lib)
 handoff_block_views_meander_btb := BLOCK_VIEWS=$(HANDOFF)/btb_bank
+handoff_block_lefs_meander_btb := $(HANDOFF)/btb_bank/btb_bank.lef
+
+# $(call handoff_sdc_stage,LEVEL,VARIABLES,LOG_SUFFIX)
+handoff_sdc_stage = mkdir -p build/$(1)/logs && LEVEL=$(1) BUILD=build/$(1) $(2) \
+	$(STA_SESSION) flow/stages/handoff_sdc.tcl > build/$(1)/logs/handoff_sdc$(3).log 2>&1 \
+	|| { tail -n 20 build/$(1)/logs/handoff_sdc$(3).log; exit 1; }
 
 # $(call handoff_view_rules,LEVEL,CORNER)
 define handoff_view_rules
@@ -160,16 +166,19 @@ $$(call handoff_layout,$(1)) &: build/$(1)/stamps/handoff.sum
 $(HANDOFF)/$(1)/$(1)_%.spef: build/signoff/$(1).parasitics/parasitics/%.spef
 	mkdir -p $$(dir $$@) && cp $$< $$@
 
-# The hand-off SDC is plain: each reference register of the sign-off
-# helper is chosen in a session of one corner and written out by name.
+# The hand-off SDC is plain: each reference register that the sign-off
+# command's SDC procedures would take is chosen in a timing session of one corner, as the sign-off
+# command times it, on the netlist and SPEF of its extraction, and written
+# out by name.
 $(foreach mode,func shift,$(foreach corner,$(CORNERS),
-build/$(1)/handoff_sdc/$(mode)_$(corner).pins: constraints/$(1).$(mode).sdc flow/stages/handoff_sdc.tcl build/$(1)/finish.odb \
-		build/signoff/$(1).parasitics/parasitics/$(corner).spef $(handoff_blocks_$(1))
-	$$(call layout_stage,$(1),handoff_sdc,MODE=$(mode) CORNER=$(corner) \
-		SPEF=build/signoff/$(1).parasitics/parasitics/$(corner).spef $(handoff_block_views_$(1)),_$(mode)_$(corner)))
+build/$(1)/handoff_sdc/$(mode)_$(corner).pins: constraints/$(1).$(mode).sdc flow/stages/handoff_sdc.tcl \
+		build/signoff/$(1).parasitics/parasitics/$(corner).spef $(handoff_blocks_$(1)) $(handoff_block_lefs_$(1))
+	$$(call handoff_sdc_stage,$(1),MODE=$(mode) CORNER=$(corner) NETLIST=build/signoff/$(1).parasitics/layout/final.v \
+		SIGNOFF_LIBERTY=build/signoff/$(1).parasitics/liberty SPEF=build/signoff/$(1).parasitics/parasitics/$(corner).spef \
+		$(handoff_block_views_$(1)),_$(mode)_$(corner)))
 
 build/$(1)/handoff_sdc/$(mode).files: $(foreach corner,$(CORNERS),build/$(1)/handoff_sdc/$(mode)_$(corner).pins)
-	$$(call layout_stage,$(1),handoff_sdc,MODE=$(mode) OUTPUT=$(HANDOFF)/$(1) GENERATOR="make $(1)-handoff-sdc",_$(mode))
+	$$(call handoff_sdc_stage,$(1),MODE=$(mode) OUTPUT=$(HANDOFF)/$(1) GENERATOR="make $(1)-handoff-sdc",_$(mode))
 	@grep -h '^handoff sdc\|^  ' build/$(1)/logs/handoff_sdc_$(mode).log
 
 $(HANDOFF)/$(1)/$(1).$(mode).sdc $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1).$(mode).$(corner).sdc): \

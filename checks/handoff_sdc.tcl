@@ -38,19 +38,32 @@ if {![info exists groups($level)]} {
     stop
 }
 
-# libraries of the corner and the constraints, as the level's settings give
-# them, with the bank's hand-off views for the top
+# libraries and views of the corner and the constraints, as the level's
+# settings give them, with the bank's hand-off views for the top
 set reader [interp create]
 if {[catch {$reader eval [list source flow/levels/$level.tcl]} message]} {
     item inputs 0 "cannot evaluate flow/levels/$level.tcl: $message"
     stop
 }
 set libraries [concat [$reader eval [list set lib_files($corner)]] [$reader eval [list set macro_lib_files]]]
+set lefs [$reader eval [list set lef_files]]
 if {[$reader eval {info exists block_lib_files}]} {
     foreach path [$reader eval [list set block_lib_files($corner)]] {
         lappend libraries [file join $env(BLOCK_VIEWS) [file tail $path]]
     }
+    foreach path [$reader eval [list set block_lef_files]] {
+        lappend lefs [file join $env(BLOCK_VIEWS) [file tail $path]]
+    }
 }
+set design [$reader eval [list set design]]
+
+# the sign-off run's own copies of the register libraries, whose clock
+# gates' arcs carry no condition
+set copies $env(SIGNOFF_LIBERTY)
+set libraries [lmap path $libraries {
+    set copy $copies[file normalize $path]
+    expr {[file exists $copy] ? $copy : $path}
+}]
 set project_sdc [$reader eval [list set sdc_files($mode)]]
 interp delete $reader
 
@@ -68,10 +81,10 @@ if {$side eq "project"} {
     set sdc [lindex $found 0]
 }
 
-set layout $env(LAYOUT)
+set netlist $env(NETLIST)
 set spef $env(SPEF)
 set missing {}
-foreach file [concat $layout $spef $sdc $libraries] {
+foreach file [concat $copies $netlist $spef $sdc $libraries $lefs] {
     if {![file readable $file]} {
         lappend missing $file
     }
@@ -82,28 +95,33 @@ if {[llength $missing]} {
     stop
 }
 
-# the references that the project's constraints take from the sign-off helper
+# the references that the project's constraints take from the sign-off command's SDC procedures
 set file [open $project_sdc]
 set references [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]\s*$} [read $file]]
 close $file
 set references [lmap {line name} $references {set name}]
 
-# the hand-off SDC must stand without the helper
+# the hand-off SDC must stand without those procedures
 if {$side eq "handoff"} {
     set file [open $sdc]
     set text [read $file]
     close $file
     set used [regexp -all -inline -line {^.*(?:at_mean_arrival|mean_clock_arrival|clock_arrival::|clock_tree_built|/opt/signoff).*$} $text]
-    item plain [expr {[llength $used] == 0}] [expr {[llength $used] ? "uses the helper: [lindex $used 0]" : [file tail $sdc]}]
+    item plain [expr {[llength $used] == 0}] [expr {[llength $used] ? "uses those procedures: [lindex $used 0]" : [file tail $sdc]}]
 }
 
+# the extracted netlist, the macros and the bank by their Liberty views and
+# the constraints with the clock tree built, as the sign-off timing reads them
 foreach library $libraries {
     read_liberty $library
 }
-read_db $layout
+foreach lef $lefs {
+    read_lef $lef
+}
+read_verilog $netlist
+link_design $design
 read_spef $spef
 
-# the constraints with the clock tree built, as sign-off reads them
 set ::clock_tree_built 1
 if {[catch {uplevel #0 [list source $sdc]} message]} {
     item constraints 0 "cannot evaluate: $sdc: $message"
@@ -111,8 +129,21 @@ if {[catch {uplevel #0 [list source $sdc]} message]} {
 }
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 read_spef $spef
 item constraints 1 [file tail $sdc]
+
+# the sign-off timing of this mode and corner names its reference pins in
+# the constraints as it read them
+set signoff_pins {}
+if {[file readable $env(SIGNOFF_SDC)]} {
+    set file [open $env(SIGNOFF_SDC)]
+    foreach {line clock pin} [regexp -all -inline -line -- {-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} [read $file]] {
+        dict set signoff_pins $clock $pin 1
+    }
+    close $file
+}
 
 foreach name $references {
     if {![info exists ::$name] || [llength [set ::$name]] != 4} {
@@ -124,6 +155,11 @@ foreach name $references {
         set label [get_full_name [get_pins $pin]]
     }
     puts "FIGURE reference $name $clock $label"
+    if {$side eq "handoff"} {
+        set chosen [expr {[dict exists $signoff_pins $clock] ? [dict keys [dict get $signoff_pins $clock]] : {}}]
+        item signoff/$name/$corner [expr {$chosen eq [list $label]}] \
+            "$label, sign-off's [join [lrange $chosen 0 1] {, }] ([llength $chosen] in $env(SIGNOFF_SDC))"
+    }
 }
 
 # worst slack of each group, in ps

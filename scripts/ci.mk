@@ -35,6 +35,7 @@ signoff: finish abstract handoff
 	signoff run signoff/btb_bank.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/meander_btb.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k CHECK_STAGE=finish flat-timing scan-shift reset-x checks-power timing-classes partition-budgets check-contract btb_bank-check-spares meander_btb-check-spares || status=1; \
+	$(MAKE) -k -j 4 check-handoff-sdc check-bad-handoff-sdc || status=1; \
 	exit $$status
 
 .PHONY: ci ci-lock signoff

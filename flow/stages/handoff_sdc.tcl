@@ -1,16 +1,15 @@
 source flow/levels/$::env(LEVEL).tcl
-source flow/stages/open.tcl
 
 set mode $::env(MODE)
 set constraints $sdc_files($mode)
-set choices $build/handoff_sdc
+set choices $::env(BUILD)/handoff_sdc
 file mkdir $choices
 
 set file [open $constraints]
 set lines [split [read -nonewline $file] \n]
 close $file
 
-# the references that the constraints ask of the sign-off helper
+# the references that the constraints ask of the sign-off command's SDC procedures
 set asked {}
 foreach line $lines {
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
@@ -19,25 +18,53 @@ foreach line $lines {
 }
 
 # one corner a session
-# The helper chooses the register nearest the mean clock arrival at every
-# corner of its session, so each corner is read alone, as the sign-off
-# command times each corner in a session of its own.
+# The SDC procedures choose the register nearest the mean clock arrival at every
+# corner of their session, so each corner is read alone. The session reads the
+# layout as the sign-off command's timing does: the extracted netlist, the
+# macros and the bank by their Liberty views, and the sign-off SPEF before
+# and after the constraints.
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
-    if {[info exists ::env(BLOCK_VIEWS)]} {
-        foreach name [array names block_lib_files] {
-            set block_lib_files($name) [lmap path $block_lib_files($name) {file join $::env(BLOCK_VIEWS) [file tail $path]}]
+    set libraries [concat $lib_files($corner) $macro_lib_files]
+    set lefs $lef_files
+    if {[info exists block_lib_files]} {
+        lappend libraries {*}[lmap path $block_lib_files($corner) {file join $::env(BLOCK_VIEWS) [file tail $path]}]
+        lappend lefs {*}[lmap path $block_lef_files {file join $::env(BLOCK_VIEWS) [file tail $path]}]
+    }
+
+    # The sign-off run times with its own copies of the register libraries,
+    # whose clock gates' arcs carry no condition. With the kit's own, the
+    # case analysis of scan_en moves the choice in mode shift.
+    if {![file isdirectory $::env(SIGNOFF_LIBERTY)]} {
+        error "no Liberty folder of the sign-off extraction in $::env(SIGNOFF_LIBERTY)"
+    }
+    set libraries [lmap path $libraries {
+        set copy $::env(SIGNOFF_LIBERTY)[file normalize $path]
+        expr {[file exists $copy] ? $copy : $path}
+    }]
+    foreach file [concat $libraries $lefs $::env(NETLIST) $::env(SPEF)] {
+        if {![file readable $file]} {
+            error "no $file for the reference registers of $mode at $corner"
         }
     }
-    read_libraries [list $corner]
-    read_db $build/finish.odb
-    source $rc_file
+    foreach library $libraries {
+        read_liberty $library
+    }
+    foreach lef $lefs {
+        read_lef $lef
+    }
+    read_verilog $::env(NETLIST)
+    link_design $design
     read_spef $::env(SPEF)
-    report_parasitic_annotation
 
     set ::clock_tree_built 1
     uplevel #0 [list source $constraints]
     set_propagated_clock [all_clocks]
+    set_operating_conditions -analysis_type on_chip_variation
+
+    # a load set after the procedures' call is timed only once the SPEF is read again
+    read_spef $::env(SPEF)
+    report_parasitic_annotation
 
     set file [open $choices/${mode}_$corner.pins w]
     dict for {name clock} $asked {
@@ -79,7 +106,7 @@ dict for {name pins} $references {
     }
 }
 
-# The plain text is the constraints' own, without the helper: its source
+# The plain text is the constraints' own, without those procedures: its source
 # line is dropped and each reference is written out by name.
 proc plain_sdc {path corner label} {
     global lines references constraints
@@ -92,7 +119,7 @@ proc plain_sdc {path corner label} {
             set line "${indent}set $name {[list -clock $clock -reference_pin [dict get $references $name $corner]]}"
         }
         if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::|clock_tree_built|/opt/signoff} $line]} {
-            error "$constraints: the helper is used beyond its references: $line"
+            error "$constraints: the sign-off SDC procedures are used beyond their references: $line"
         }
         lappend text $line
     }
