@@ -236,3 +236,72 @@ which a window enters the issue register.
        B is checked normally.
      - bench run training: lookups that lose the SRAM cycle to training,
        and lookups during the sweep after reset
+
+Release 1.2
+-----------
+
+The job of release 1.2 (spare cells, the counters in the RTL, the top's hold
+repair, plain hand-off constraints and an assertion on the top's bank clock
+gates) was reviewed in the same way before its work began. Its five faults,
+numbered on from the table above, were fixed in the job. One risk was not
+shown either way: spares beside the bank's first-level control stand next
+to the bank's worst setup path, and the bank's layout with spares had to
+show whether its margin holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-21
+     - An assertion that an idle bank's clock stays quiet while its gate
+       enable is low only restates the gate cell. The ``head_bank`` fault
+       raises the enable itself, so the assertion never fires.
+     - high
+     - The assertion holds each bank's clock to the specification's reasons
+       to open that gate, within the gate's lead.
+     - ``make check-bad-assertions`` (CI) with
+       ``tests/cases/assert_bank_gate_bad.patch``
+   * - DR-22
+     - A spare flip-flop kept off the clock tree is on no chain, so the
+       floorplan check and ``make scan-shift`` fail at both levels, and a
+       dont_touch flip-flop stops the tree builder.
+     - high
+     - The scan plan and both checks count spare flip-flops apart from the
+       spare table and fail on any other. Spares are held by placement
+       status. The specification says how a fix brings a spare into a
+       chain.
+     - floorplan check (CI), ``make scan-shift`` and their bad inputs,
+       in the release run
+   * - DR-23
+     - The reference register of the port budgets is chosen from the
+       corners of one session, so one name per mode can be right at one
+       corner only.
+     - medium
+     - One hand-off SDC per mode and corner, where the corners choose
+       different registers, each compared with the project's constraints.
+     - ``make check-handoff-sdc``, ``runs/handoff_sdc.rst``
+   * - DR-24
+     - A 70 ps minimum from the bank's clock pin was compared with a
+       93.7 ps share past the mean clock arrival. In the budget report's
+       terms the need is 30 ps behind the responses and 35 ps behind
+       ``trn_done`` and ``sts_sweep``.
+     - medium
+     - The need is stated in those terms, and each group's minimum is
+       derived again from the new bank's view.
+     - ``make partition-budgets``, ``runs/top_hold_repair.rst``
+   * - DR-25
+     - With the bench locked, a sign-off run of the 1.0.1 or 1.1 commit
+       compares its unpatched bench with the locked one and fails.
+     - medium
+     - Old releases are rebuilt from their commits, and their sign-off
+       stands in their release runs, 49 and 81.
+     - README and *Meander-BTB releases*, "Release 1.2"
+
+The risk of the spares beside the first-level control: the bank's setup
+slack at sign-off is +11.5 ps with spares, against +7.9 ps in release
+1.0.1 (run 82, the bank's timing groups on the working layout).

@@ -142,49 +142,36 @@ top's cell of the same name.
 
 The hand-off SDC files are plain SDC and need no part of the sign-off
 command. Each holds the text of the level's constraints without the line
-that sources the command's helper, and each port budget names its reference
+that sources the command's SDC procedures, and each port budget names its reference
 register by its clock pin (``-reference_pin``): the register whose clock
-arrival lies nearest the mean arrival at the level's registers, chosen in a
-timing session of one corner on the final layout with that corner's
-sign-off SPEF. Where SS, TT and FF choose the same registers, a mode has
-one file, ``<level>.<mode>.sdc``. Otherwise it has one for each corner,
+arrival lies nearest the mean arrival at the level's registers. The
+register is chosen in an OpenROAD timing session of one mode and corner
+that reads the level as the sign-off command's timing does: the netlist,
+the SPEF and the register libraries of the command's extraction run, the
+macros and the bank by their Liberty views. So each written register is the
+one that the sign-off timing of that mode and corner counts from. Where SS,
+TT and FF choose the same registers, a mode has one file,
+``<level>.<mode>.sdc``. Otherwise it has one for each corner,
 ``<level>.<mode>.<corner>.sdc``, which the chip reads in its timing of that
-corner only. On the layouts of release 1.1 the corners chose different
-registers, so both levels have one file for each mode and corner, and the
-manifest lists them. The first line of each file names the corners that
-chose its registers. ``make check-handoff-sdc`` times each file against the
-level's constraints, and the run record *Plain hand-off constraints* gives
-the registers and how far the budgets move with another choice, up to
-16 ps at the top's ports with the registers that the sign-off command's own
-timer chooses.
+corner only. On the release 1.2 candidate layouts the corners chose
+different registers, so both levels have one file for each mode and corner,
+and the manifest lists them. The first line of each file names the corner
+that chose its registers. ``make check-handoff-sdc`` times each file
+against the level's constraints in the same kind of session and holds each
+reference to the one in the sign-off timing's record of the constraints.
+The run record *Plain hand-off constraints* gives the registers and the
+port groups' slacks.
 
-Views of release 1.1
-~~~~~~~~~~~~~~~~~~~~
+Views of earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 changes only the top, by a functional ECO on the released top's
-final layout: software can load the event counters (*Meander-BTB interface*,
-"Control registers"). ``make eco-handoff`` builds its views under
-``build/handoff/meander_btb_eco/`` in the same way as the released top's:
-the netlist and the GDS of the top alone and assembled from the ECO's final
-layout, the SPEF of each corner from the sign-off command's extraction of
-that layout, each corner's Liberty view from that SPEF in a session of its
-own with the bank's hand-off views, the constraints and the pin table, with
-a manifest. The cell is still ``meander_btb``, so the file names are those
-of the released top. The bank's views are the released ones, under
-``build/handoff/btb_bank/``, and the bank's GDS is merged into the
-assembled GDS as before; ``make check-eco-gds`` reads that GDS back against
-the ECO's final DEF.
-
-The ECO keeps the ports, pins, outline and the placement of every released
-cell, so its LEF and pin table equal the released top's apart from their
-first line, which names the generator. Its netlist, GDS, SPEF and Liberty
-views differ. The committed views of release 1.1 are under
-``views/meander_btb_eco/``; those under ``views/meander_btb/`` stay the
-released top's, which the released top's configuration still compares, so
-that release 1.0.1 keeps building and signing off from the same checkout.
-A chip that takes release 1.1 replaces every view of the top, the LEF
-included, with those of ``views/meander_btb_eco/`` and
-``build/handoff/meander_btb_eco/``.
+Release 1.2 replaces every view of both levels: the layouts are new, with
+spare cells, so the netlists, GDS, SPEF, Liberty views and spare tables
+differ from release 1.1's, while the LEF views and pin tables equal them
+(see below). The views of releases 1.0.1 and 1.1 are rebuilt from their
+commits, 1c8fc84 and ec4ca04, with ``make handoff`` (release 1.1:
+``make eco-handoff``) in a clone of that commit. Release 1.1's top was an
+ECO of release 1.0.1's, with the banks of release 1.0.1.
 
 Integration contract
 --------------------

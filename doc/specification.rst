@@ -649,13 +649,18 @@ there and flat timing gives the same least delays. Nothing in the top's
 own analysis keeps an output's minimum by itself, since the top holds its
 capture registers against the bank's timing view, and a top built so gave
 18 ps behind ``sts_sweep`` and 20.6 ps behind the responses. The top's
-constraints therefore give every path from a bank output a minimum delay
-of 70 ps, which its hold repair closes. The bank's view launches an output
-at the bank's clock pin, so the figure is the largest output minimum
-(25 ps), plus the bank's own clock-to-output past its mean clock arrival
-(at most 38 ps at FF), plus the 10 ps margin of the derivation, less the
-8 ps of hold uncertainty that the check adds again, plus 5 ps because the
-view reads these paths about 3 ps faster than flat timing. Lowering the
+constraints therefore give the paths from each group of bank outputs a
+minimum delay. By the derivation's rule the top must give at least 30 ps
+behind the responses and 35 ps behind ``trn_done`` and ``sts_sweep``. A
+minimum delay through a bank output bounds the hold slack, which is the
+top's share plus the bank's less the 8 ps of hold uncertainty, and the
+bank's view counts the bank's share as its clock-to-output past the mean
+clock arrival of its registers: at most 59.1 ps for the responses, 57.5 ps
+for ``trn_done`` and 53.9 ps for ``sts_sweep`` at FF in the view of release
+1.2. The minimums are the need less 8 ps plus that share, rounded up: 82,
+85 and 81 ps. The view reads the bank's share about 20 ps above the flat
+run, so the flat run finds the top's share that much above the need.
+Lowering the
 bank's output minimums to the derived figures was tried in runs 29 to 31
 instead, and its rebuilt top failed flat timing. The inputs' minimums
 are kept by the top's own delays. The report *Bank partition budgets*
