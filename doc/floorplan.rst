@@ -343,23 +343,38 @@ Utilization
 ======================  ======================================  ===========
 Area                    Contents                                Utilization
 ======================  ======================================  ===========
-bank core, 14,328 um2   6,019 um2 of cells, 70 um2 of taps and  62.7%
-                        2,889 um2 of SRAMs
-top band, 15,116 um2    3,297 um2 of cells, 57 um2 of taps and  27.2%
-                        750 um2 of region SRAMs
-whole die, 75,580 um2   the band and the four banks             82.2%
+bank core, 14,328 um2   6,105 um2 of cells (87 um2 of them      63.3%
+                        spares), 70 um2 of taps and 2,889 um2
+                        of SRAMs
+top band, 15,116 um2    3,414 um2 of cells (68 um2 of them      27.9%
+                        spares), 57 um2 of taps and 750 um2 of
+                        region SRAMs
+whole die, 75,580 um2   the band and the four banks             82.4%
 channels between banks  no cells                                0%
 bank SRAM pin channels  hold buffers of the SRAM inputs         25% and 27%
 ======================  ======================================  ===========
 
+Without the spare cells the bank's core is 62.7% and the band 27.5% full.
 The cell areas and the bank's figure are the sign-off command's placement
-figures of run 36, the whole die's is read by ``make
+figures of run 83, the whole die's is read by ``make
 meander_btb-check-floorplan CHECK_STAGE=finish``, and the channels between
 banks by ``make meander_btb-check-utilization CHECK_STAGE=finish``. The
-SRAM pin channels are those of "Bank". Filler and decap cells are left
-out of every figure. The bank's target is the specification's 62%. The band
-was planned for about 32%, and the room left over is kept for the repeaters
-of the crossbar and the hold buffers of the short paths to the west pair.
+SRAM pin channels are those of "Bank" (release 1.0.1). Filler and decap
+cells are left out of every figure. The bank's target is the
+specification's 62%. The band was planned for about 32%, and the room left
+over is kept for the repeaters of the crossbar and the hold buffers of the
+short paths to the west pair.
+
+Spare cells
+-----------
+
+The spare groups stand as *Meander-BTB specification*, "Spare cells",
+plans them. Their places are those of each level's spare table
+(``views/btb_bank/btb_bank.spares.csv`` and
+``views/meander_btb/meander_btb.spares.csv``), which the hand-off writes
+from the final DEF. In a bank the 32 groups stand 2.0 to 23.9 um from
+their nearest neighbour, and at the top the 25 groups 6.4 to 25.2 um
+(``make <level>-check-spares CHECK_STAGE=finish``, run 83).
 
 Round trip per bank
 -------------------

@@ -1,6 +1,152 @@
 Meander-BTB releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 of Meander-BTB is commit aafc586. It is the next base
+layers: both levels are laid out again from the RTL, with spare cells, so
+that a later fix can be made in metal alone. The partition interface, the
+ports, the pin shapes, the pin order and the outlines are those of release
+1.1, which a check holds (*Meander-BTB integration*, "Integration
+contract").
+
+* The loadable event counters of release 1.1 are in the RTL, the reference
+  model and the bench. The bench equals the locked one, and the
+  specification lists the change after RTL freeze.
+* Each level carries spare cells, about 2% of its placed cells, on the
+  plan of *Meander-BTB specification*, "Spare cells": 32 groups and 608
+  cells in a bank, 25 groups and 475 cells at the top. Each level hands
+  over a spare table, and ``make <level>-check-spares`` holds the spares to
+  it.
+* The top's hold repair is brought near its need (*Runs*,
+  ``top_hold_repair.rst``): 2,126 hold buffers where release 1.0.1 had
+  3,980, with every partition budget kept.
+* The hand-off constraints are plain SDC, with each reference register
+  written out by name (*Meander-BTB integration*, "Hand-off constraints").
+* The RTL asserts that a bank's clock rises only for one of the
+  specification's reasons to open its gate.
+
+Releases 1.0.1 and 1.1 are rebuilt from their commits, 1c8fc84 and
+ec4ca04, by ``make signoff`` in a clone of the commit. Their sign-off stands
+in their release runs, 49 and 81. A sign-off run of either commit today
+compares its bench with the locked bench of this release, which their RTL
+does not pass, so it fails its lock and bench checks. The ECO stage
+(``flow/stages/functional_eco.tcl``, ``eco/eco.mk``, ``eco/layout.mk``)
+stays in the flow for the next change, and its rules are included once a
+change is configured. The release 1.1 configuration, its design
+description, its patches and its committed views left main, since they no
+longer apply.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 83, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+339bd41 with an empty build folder, built both levels from the committed
+files, gave SIGNOFF PASS at ``btb_bank`` (29 checks) and ``meander_btb``
+(30 checks) and wrote ``runs/signoff.csv``. Run 84, ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of the release commit with an
+empty build folder, built both levels again, 85 minutes, and gave SIGNOFF
+PASS at ``btb_bank`` (30 checks, record 28 of 28) and ``meander_btb`` (31
+checks, levels, record 29 of 29) under the release bars with nothing
+pending, every figure equal to run 83. The own checks passed on both runs'
+layouts: flat timing in both modes at SS and FF, the partition budgets,
+scan shift through every chain with the spare flip-flops counted apart,
+the four-state reset simulation, the idle-to-full power ratio, the spare
+check at both levels and the contract check. Run 84 also ran the hand-off
+constraints' check and its bad input (*Runs*, ``release_120.rst``).
+
+Release 1.2 against release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 83, equal in run 84; release 1.0.1's are those of run 81.
+
+==========================================  ====================  ====================
+Item                                        Release 1.0.1         Release 1.2
+==========================================  ====================  ====================
+bank setup slack, SS                        +7.9 ps               +11.5 ps
+bank hold slack, FF (func)                  +9.5 ps               +13.3 ps
+top setup slack, SS                         +28.1 ps              +42.5 ps
+top hold slack, FF                          +8.9 ps               +4.3 ps
+flat setup at SS, hold at FF                +10.6 ps, +8.9 ps     +38.4 ps, +4.4 ps
+cells, synthesized (bank, top)              22,332, 15,262        22,332, 15,514
+cells, placed (bank, top)                   28,192, 21,876        28,699, 20,718
+spare cells (bank, top)                     0, 0                  608, 475
+bank utilization, with and without spares   62.7%                 63.3%, 62.7%
+top band utilization, with and without      28.2%                 27.9%, 27.5%
+spares
+hold buffers at the top, their area         3,980, 319.8 um2      2,126, 175.1 um2
+idle to full standard-cell power            8.60%, 2.635 of       8.48%, 2.618 of
+                                            30.650 mW             30.880 mW
+static IR drop (bank, top)                  0.75%, 1.87%          0.75%, 1.87%
+wire length (bank, top)                     416,891, 269,246 um   412,537, 279,664 um
+mutants caught at the top, all and control  28 of 30, 19 of 20    29 of 30, 19 of 20
+==========================================  ====================  ====================
+
+The bank's utilization is the sign-off placement check's, its cells and
+SRAMs over the core. The top's is its own cells, taps and region SRAMs over
+the band of 15,116 um2, since the sign-off figure counts the banks too. Without
+spares means the spare cells' area (87.2 um2 in a bank, 68.2 um2 at the
+top) taken out.
+
+Weaknesses of release 1.1 and 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ==================================================
+Weakness                                       In release 1.2
+=============================================  ==================================================
+ECO patch taken by names and structure         closed: the change is in the RTL and synthesized
+                                               (run 84)
+flat hold at FF fell to +7.8 ps after the ECO  closed with the ECO; flat hold at FF is now
+                                               +4.4 ps on a scan input inside the top
+DRC windows held 1,107 of 1,724 ECO cells      closed with the ECO; DRC still runs on sampled
+                                               windows
+no assertion on the top's bank clock gates     closed: the RTL asserts the gates' reasons, and
+                                               CI sees it fail on the ``head_bank`` fault; see
+                                               below for what it leaves
+counter bit 27 survives the mutants            closed: the counters load (run 84)
+1,590 more hold buffers at the top             closed: 2,126 against 2,390 in release 1.0
+                                               (run 84)
+scan and reset simulations without delays      open
+64 of 262 response pins unread at the top      open
+drop check's power averaged, SRAMs counted     open
+twice
+SRAM views typical only                        open
+top laid out with bank views written before    open
+fill
+``$1`` cell copies in the merged GDS           open
+bench at other seeds only by hand              open
+=============================================  ==================================================
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* The sign-off command's bench runs without assertions, so the new
+  assertion does not count in its mutants check, and the ``head_bank``
+  mutant is still a survivor there. The assertion runs in the own
+  simulations of ``make check-bad-assertions``, which fail on the fault.
+* The assertion's window (a reason in cycles *e*\ -15 to *e*\ +3 of the
+  bank clock's edge *e*) was measured on the RTL, since the specification
+  gives the shortest time a gate stays open and no longest. The RTL opens
+  every bank's gate while the registered ``fe_ready`` is high, even with no
+  window transferred, so the assertion takes ``fe_ready`` as the window
+  reason. That costs power only, but it is wider than the specification's
+  "stops the bank when the window stream is stopped".
+* The top gives 20 to 33 ps more than the need behind the bank outputs,
+  since the minimums rest on the bank view's clock-to-output, which reads
+  the bank's share about 20 ps above the flat run's.
+* Flat hold at FF has +4.4 ps, against +8.9 ps in release 1.0.1, since
+  the ends that meet hold are no longer padded.
+* No fix has used a spare yet, so bringing a spare flip-flop into a chain
+  in metal is specified and not tried. Two bank groups (``north_07`` and
+  ``north_21``) stand 2 um apart, a grid group and a control unit's group.
+* The hand-off SDC's reference registers are chosen, and compared, in
+  OpenROAD sessions set up as the sign-off command's timing is, not by the
+  command itself, so the check rests on that setup being the same
+  (*Runs*, ``handoff_sdc.rst``).
+* The spare check prints "no group holds and", a member that the plan
+  never had; the item passes and says nothing of the layout.
+
 Release 1.1
 -----------
 

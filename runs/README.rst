@@ -76,6 +76,16 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 81    ECO top      sign-off    +25.0      0           +9.4       0           0          3,505        ``release_110.rst``
 81    both         flat        +10.6      0           +8.9       n/a         n/a        n/a          ``release_110.rst``
 81    ECO, banks   flat        +11.2      0           +7.8       n/a         n/a        n/a          ``release_110.rst``
+82    btb_bank     sign-off    +11.5      0           +13.3      0           n/a        6,105        ``release_120.rst``
+82    meander_btb  sign-off    +35.0      0           +2.6       0           n/a        3,409        ``top_hold_repair.rst``
+82    meander_btb  sign-off    +42.5      0           +4.3       0           0          3,414        ``top_hold_repair.rst``
+82    both         flat        +38.4      0           +4.4       n/a         n/a        n/a          ``top_hold_repair.rst``
+83    btb_bank     sign-off    +11.5      0           +13.3      0           0          6,105        ``release_120.rst``
+83    meander_btb  sign-off    +42.5      0           +4.3       0           0          3,414        ``release_120.rst``
+83    both         flat        +38.4      0           +4.4       n/a         n/a        n/a          ``release_120.rst``
+84    btb_bank     sign-off    +11.5      0           +13.3      0           0          6,105        ``release_120.rst``
+84    meander_btb  sign-off    +42.5      0           +4.3       0           0          3,414        ``release_120.rst``
+84    both         flat        +38.4      0           +4.4       n/a         n/a        n/a          ``release_120.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -187,3 +197,20 @@ Run 81 is the release run of release 1.1, ``make signoff`` with
 folder. The bank, the released top and the ECO's top pass with the release
 bars, each figure within its bound of ``signoff.csv``, and the own checks
 pass on both tops.
+
+Run 82 is the working build of release 1.2: the bank's and the top's
+sign-off groups on each candidate layout, without DRC and LVS, and the own
+flat run and budget check on the sign-off extraction. Its first top row is
+the layout before the inputs kept more hold in hand, whose flat hold missed
+by 11.1 ps at FF; the second is the layout whose hold buffers the ECO stage
+trimmed with a 12 ps margin.
+
+Run 83 is the record run of release 1.2, ``make signoff`` with
+``--record`` on commit 339bd41 from a clean checkout with an empty build
+folder: both levels pass, and the own checks pass on their layouts. Its
+figures are those of ``signoff.csv``.
+
+Run 84 is the release run of release 1.2, ``make signoff`` with
+``--release`` on commit aafc586 from a clean checkout with an empty build
+folder. Both levels pass with the release bars, its figures equal those of
+run 83, and the own checks pass on its layouts.
