@@ -9,9 +9,9 @@ export SPARE_TABLE_btb_bank SPARE_TABLE_meander_btb
 SPARE_DEF_btb_bank ?= build/btb_bank/$(CHECK_STAGE).def
 SPARE_DEF_meander_btb ?= build/meander_btb/$(CHECK_STAGE).def
 
-# $(call spare_check,LEVEL,DEF,TABLE,LOG)
+# $(call spare_check,LEVEL,DEF,TABLE,LOG[,SETTINGS[,FLAGS]])
 spare_check = mkdir -p $(dir $(4)) && \
-	python3 checks/spares.py $(2) $(3) --settings flow/levels/$(1).tcl --lef $(check_lefs) > $(4) 2>&1
+	python3 checks/spares.py $(2) $(3) --settings $(or $(5),flow/levels/$(1).tcl) --lef $(check_lefs) $(6) > $(4) 2>&1
 
 define spare_rules
 $(1)-check-spares: $(SPARE_DEF_$(1))
@@ -22,11 +22,12 @@ $(1)-check-spares: $(SPARE_DEF_$(1))
 endef
 $(foreach level,btb_bank meander_btb,$(eval $(call spare_rules,$(level))))
 
-# bad inputs, made from the bank's placed DEF: one spare input taken off its
-# tie net, and the group whose loss leaves the widest gap taken out of the
-# components and the nets
-# Each transform names what it took out in the first line of its DEF, and
-# the first item that must fail must name it too.
+# bad inputs, made from the bank's placed DEF and settings: one spare input
+# taken off its tie net, the group whose loss leaves the widest gap taken
+# out of the components and the nets, and a spare member written outside
+# its list in the settings
+# Each transform names what it took out or planted in the first line of its
+# output, and the first item that must fail must name it too.
 spare_bad := build/checks/tests/spares
 
 $(spare_bad)/open_input.def: $(SPARE_DEF_btb_bank) tests/cases/spares_open_input.awk
@@ -37,18 +38,57 @@ $(spare_bad)/group_removed.def: $(SPARE_DEF_btb_bank) tests/cases/spares_group_r
 	mkdir -p $(dir $@)
 	awk -f tests/cases/spares_group_removed.awk $< $< > $@
 
-check-bad-spares: $(spare_bad)/open_input.def $(spare_bad)/group_removed.def
-	@expect() { case=$$1; shift; def=$(spare_bad)/$$case.def; log=$(spare_bad)/$$case.log; \
-		taken=$$(sed -n '1s/^# \(.*\) taken out by .*/\1/p' $$def); \
-		test -n "$$taken" || { echo "$$def does not name what its transform took out"; exit 1; }; \
-		if $(call spare_check,btb_bank,$$def,$(SPARE_TABLE_btb_bank),$$log); \
-		then echo "spares passed its bad input $$def"; exit 1; fi; \
-		grep "^FAIL $$1 " $$log | grep -qF "$$taken" \
-			|| { echo "spares did not fail $$1 on $$taken in $$def"; cat $$log; exit 1; }; \
-		for item in "$$@"; do grep "^FAIL $$item " $$log | grep -qv "cannot evaluate" \
-			|| { echo "spares did not fail $$item on $$def"; cat $$log; exit 1; }; done; \
-		grep "^FAIL" $$log; echo "spares fails on $$def as it must: $$*, without $$taken"; }; \
-	expect open_input tied; \
-	expect group_removed placed pitch
+$(spare_bad)/settings_stray.tcl: flow/levels/btb_bank.tcl tests/cases/spares_settings_stray.awk
+	mkdir -p $(dir $@)
+	awk -f tests/cases/spares_settings_stray.awk $< > $@
+
+# $(call spare_expect,CHECK) defines expect BAD DEF SETTINGS ITEM..., in
+# which CHECK runs the check on $def and $settings into $log
+spare_expect = expect() { bad=$$1; def=$$2; settings=$$3; shift 3; log=$${bad%.*}.log; \
+	taken=$$(sed -n '1s/^\# \(.*\) \(taken out\|planted\) by tests\/cases\/.*/\1/p' $$bad); \
+	test -n "$$taken" || { echo "$$bad does not name what its transform changed"; exit 1; }; \
+	if $(1); then echo "spares passed its bad input $$bad"; exit 1; fi; \
+	grep "^FAIL $$1 " $$log | grep -qF "$$taken" \
+		|| { echo "spares did not fail $$1 on $$taken in $$bad"; cat $$log; exit 1; }; \
+	for item in "$$@"; do grep "^FAIL $$item " $$log | grep -qv "cannot evaluate" \
+		|| { echo "spares did not fail $$item on $$bad"; cat $$log; exit 1; }; done; \
+	grep "^FAIL" $$log; echo "spares fails on $$bad as it must: $$*, on $$taken"; }
+
+check-bad-spares: $(spare_bad)/open_input.def $(spare_bad)/group_removed.def $(spare_bad)/settings_stray.tcl \
+		$(SPARE_DEF_btb_bank)
+	@$(call spare_expect,$(call spare_check,btb_bank,$$def,$(SPARE_TABLE_btb_bank),$$log,$$settings)); \
+	expect $(spare_bad)/open_input.def $(spare_bad)/open_input.def flow/levels/btb_bank.tcl tied; \
+	expect $(spare_bad)/group_removed.def $(spare_bad)/group_removed.def flow/levels/btb_bank.tcl placed pitch; \
+	expect $(spare_bad)/settings_stray.tcl $(SPARE_DEF_btb_bank) $(spare_bad)/settings_stray.tcl settings
 
 .PHONY: check-bad-spares
+
+# spares of the top after a fix in metal
+# The fix connects the spares of its list. Its hand-off table, written from
+# its final DEF without them by the fix's own rules, is the plan for the
+# others, and the check holds the used ones to the released table and to
+# the list. The settings are the released top's, whose spares these are.
+SPARE_USED ?= eco/used_spares.csv
+SPARE_DEF_meander_btb_eco ?= build/meander_btb_eco/final.def
+SPARE_TABLE_meander_btb_eco ?= build/handoff/meander_btb_eco/meander_btb.spares.csv
+SPARE_ECO_LOG ?= build/checks/meander_btb_eco/spares_final.log
+spare_eco_flags = --used $(SPARE_USED) --released $(SPARE_TABLE_meander_btb)
+
+meander_btb_eco-check-spares: $(SPARE_DEF_meander_btb_eco) $(SPARE_TABLE_meander_btb_eco) $(SPARE_USED)
+	@$(call spare_check,meander_btb,$<,$(SPARE_TABLE_meander_btb_eco),$(SPARE_ECO_LOG),,$(spare_eco_flags)); \
+		status=$$?; cat $(SPARE_ECO_LOG); exit $$status
+
+# bad input, made from the fix's DEF: the first used spare with one input
+# left on its group's tie net
+SPARE_ECO_BAD ?= build/checks/tests/spares_eco
+
+$(SPARE_ECO_BAD)/used_tied.def: $(SPARE_DEF_meander_btb_eco) $(SPARE_USED) tests/cases/spares_eco_used_tied.awk
+	mkdir -p $(dir $@)
+	awk -f tests/cases/spares_eco_used_tied.awk $(SPARE_USED) $< $< > $@
+
+check-bad-eco-spares: $(SPARE_ECO_BAD)/used_tied.def $(SPARE_TABLE_meander_btb_eco) $(SPARE_USED)
+	@$(call spare_expect,$(call spare_check,meander_btb,$$def,$(SPARE_TABLE_meander_btb_eco),$$log,$$settings,\
+		$(spare_eco_flags))); \
+	expect $< $< flow/levels/meander_btb.tcl used unloaded
+
+.PHONY: meander_btb_eco-check-spares check-bad-eco-spares
