@@ -270,10 +270,10 @@ include checks/contract.mk
 include scripts/ci.mk
 include scripts/ci_gates.mk
 
-# A functional ECO of the routed top is configured by its sign-off
-# configuration, its design description and the patches of eco/. The
-# stage and its rules stay in the flow for the next change.
+# A fix of the routed top is configured by its sign-off configuration, its
+# design description, its change and the patches of eco/.
 ifneq ($(wildcard signoff/meander_btb_eco.toml),)
 include eco/eco.mk
 include eco/layout.mk
+include eco/checks.mk
 endif

@@ -33,11 +33,6 @@ set groups(meander_btb) {
     scan_in        in  {scan_in*}
     scan_out       out {scan_out*}
 }
-if {![info exists groups($level)]} {
-    item inputs 0 "no port groups for $level"
-    stop
-}
-
 # libraries and views of the corner and the constraints, as the level's
 # settings give them, with the bank's hand-off views for the top
 set reader [interp create]
@@ -57,6 +52,12 @@ if {[$reader eval {info exists block_lib_files}]} {
 }
 set design [$reader eval [list set design]]
 
+# a fix of a level keeps its design's ports and file names
+if {![info exists groups($design)]} {
+    item inputs 0 "no port groups for $design"
+    stop
+}
+
 # the sign-off run's own copies of the register libraries, whose clock
 # gates' arcs carry no condition
 set copies $env(SIGNOFF_LIBERTY)
@@ -71,8 +72,8 @@ interp delete $reader
 if {$side eq "project"} {
     set sdc $project_sdc
 } else {
-    set single [file join $env(HANDOFF_SDC) $level.$mode.sdc]
-    set per_corner [file join $env(HANDOFF_SDC) $level.$mode.$corner.sdc]
+    set single [file join $env(HANDOFF_SDC) $design.$mode.sdc]
+    set per_corner [file join $env(HANDOFF_SDC) $design.$mode.$corner.sdc]
     set found [lmap path [list $single $per_corner] {if {[file exists $path]} {set path} else continue}]
     if {[llength $found] != 1} {
         item inputs 0 "[llength $found] hand-off SDC files for $mode at $corner: [list $single $per_corner]"
@@ -181,7 +182,7 @@ proc figure {value {digits 2}} {
 }
 
 set slacks {}
-foreach {group direction patterns} $groups($level) {
+foreach {group direction patterns} $groups($design) {
     set ports [get_ports -quiet $patterns]
     if {![llength $ports]} {
         item ports/$group 0 "no port matches $patterns"

@@ -1,25 +1,17 @@
-# The functional change of release 1.1 is made as an ECO on the top's
-# released layout, with the top's own settings.
+# The fix of release 1.2.1 is made in metal alone on the top's released
+# layout, with the top's own settings.
 source [file join [file dirname [info script]] meander_btb.tcl]
 
-# the released layout and the netlist of the patched RTL
-set eco_start build/meander_btb/finish.odb
-set eco_netlist build/eco/synth.v
+# the released layout, as its final stage wrote it, and the change
+set eco_start build/meander_btb/final.def
+set eco_change eco/bank_gate_ready.tcl
+set eco_used_spares eco/used_spares.csv
 
-# registers whose next state the patch changes: the event counters, which a
-# write now loads, and the write data bits that they load from
-set eco_registers {u_csr.count* u_ahb.req_wdata*}
+# The changed nets are short and lie inside the band, so they are routed on
+# the lower metals and every mask above them is held.
+set eco_signal_layers M2-M3
 
-# New flip-flops go on new leaves of their clock's tree, this many at most
-# on each, as the tree builder put up to 15 sinks on a leaf of BUFx8.
-set eco_leaf_sinks 14
-
-# A new gate takes an existing signal from the net whose driver serves it
-# soonest: the arrival there plus this much for each micron of wire. At the
-# slow corner INVx1 slows by 6.4 ps for each fF, and a micron of signal wire
-# has 0.17 fF.
-set eco_wire_delay 1.0
-
-# New paths are repaired to the released top's worst hold slack at sign-off,
-# 8.9 ps at FF, not to the flow's 5 ps, so that hold is no worse than it was.
-set hold_margin 9
+# Old wires of a kept net are trimmed on these layers only, and a branch
+# to its new pins ends on a kept wire of these layers.
+set eco_trim_layers {M1 V1 M2 V2 M3}
+set eco_anchor_layers {M2 M3}
