@@ -266,7 +266,9 @@ include checks/spares.mk
 include checks/flat_timing.mk
 include checks/handoff_sdc.mk
 include checks/simulation.mk
+include checks/gate_states.mk
 include checks/contract.mk
+include checks/mask_compare.mk
 include scripts/ci.mk
 include scripts/ci_gates.mk
 
@@ -275,5 +277,6 @@ include scripts/ci_gates.mk
 ifneq ($(wildcard signoff/meander_btb_eco.toml),)
 include eco/eco.mk
 include eco/layout.mk
+include eco/assertions.mk
 include eco/checks.mk
 endif

@@ -197,3 +197,8 @@ eco-partition-budgets:
 
 eco-checks: eco-flat-timing eco-partition-budgets meander_btb_eco-scan-shift meander_btb_eco-reset-x eco-checks-power
 .PHONY: eco-flat-timing eco-partition-budgets eco-checks
+
+# The masks that the fix may change are V1 to M3. The configuration's
+# frozen table holds V3 and up; M1 is held here too, since the new vias'
+# M1 enclosures lie inside the cells' pins and leave its mask as it was.
+MASK_HOLD := M1 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
