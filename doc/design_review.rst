@@ -305,3 +305,93 @@ show whether its margin holds.
 The risk of the spares beside the first-level control: the bank's setup
 slack at sign-off is +11.5 ps with spares, against +7.9 ps in release
 1.0.1 (run 82, the bank's timing groups on the working layout).
+
+Release 1.2.1
+-------------
+
+The plan of release 1.2.1 (the bank clocks stopped while no lookup can be
+sent, fixed in metal on release 1.2's spare cells) was reviewed in the same
+way before its work began, by reading the requirements, the specification's
+sections on clock gating and spare cells, and the project at release 1.2.
+Its five faults, numbered on from the table above, were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-26
+     - With the predictor disabled, windows are still transferred without
+       a lookup, so a qualifier "a window can be transferred" keeps every
+       bank clocked. With only the zero-bubble table disabled every window
+       still makes a lookup, so a qualifier on the table enable stops a
+       bank that then receives a request. The hold counts reload from the
+       same term, so qualifying the gate input alone saves nothing.
+     - high
+     - The early term is qualified at its source with the lookup valid
+       bit and the predictor bit, both registers, and it feeds the gate
+       inputs and the hold count reloads alike. The table-disabled state
+       keeps its clocks. The gate assertion takes a sent lookup as its
+       reason, and a second assertion requires a bank's clock at the edge
+       after a lookup to it.
+     - ``make eco-assertions`` (12 bench tests and the states testbench
+       on the patched RTL), ``make check-bad-eco-assertions``,
+       ``make gate-states-compare``
+   * - DR-27
+     - The bank gates sit at the root of the banks' trees, about 380 ps
+       ahead of the top's registers at SS, and the predictor enable lies
+       about 130 um from the west gates. The spares are x1 and x2 RVT
+       cells that may not be resized, so the first lookup after a stall
+       can miss its edge.
+     - high
+     - The enable paths were timed on release 1.2's layout before spares
+       were chosen (110.9 ps of slack at SS). The qualifier is one NOR3
+       and one INVx2 in the spare group beside the lookup valid register,
+       at the source of the early term; a group beside the loads or a
+       NOR2 and NAND2 pair left the enables 37 to 56 ps short.
+     - sign-off setup at SS on the four gate enables before and after,
+       ``make eco-flat-timing``
+   * - DR-28
+     - The functional ECO stage would stop on spare flip-flops that the
+       new netlist lacks, and past that it adds, removes, places and
+       repairs cells, replaces fill and lets the router move other wires,
+       so ``base_layers`` and ``layers`` fail and more masks change than
+       the fix needs.
+     - high
+     - A stage of its own connects named spares in the released layout
+       with no placement, repair or fill, and routes only the changed
+       nets while every other wire is held as a special wire. Nets whose
+       old wires reach M4 keep them and get a branch to their new pins.
+     - the fix's frozen check; ``make mask-compare`` and its bad input
+   * - DR-29
+     - A used spare left in the spare table fails the spare check (tied,
+       unloaded); dropped from it, it fails the placed item, since the
+       table's generator lists every spare by name.
+     - medium
+     - The used spares leave the fixed top's table and stand in
+       ``eco/used_spares.csv`` with what each now does; the spare check
+       takes that list and checks the used spares as connected and the
+       rest as before.
+     - ``make meander_btb_eco-check-spares``, ``make check-bad-eco-spares``
+   * - DR-30
+     - The ECO's make rules were still release 1.1's: the hand-off SDC was
+       a copy of the project's constraints, no spare table was handed
+       over, and two bad inputs named release 1.1's chain and except list.
+     - medium
+     - The rules are written for this fix: the plain SDC of release 1.2's
+       stage on the fix's extraction with its check, the spare table and
+       the list of used spares among the hand-off views, and bad inputs
+       taken from this change.
+     - ``make signoff``, ``make check-handoff-sdc-eco`` and its bad input
+
+Also raised and carried into the plan: no run simulated the patched
+assertion, since the assertion runs copied the released RTL and the
+sign-off bench runs without assertions; ``make eco-assertions`` runs it. A
+spare flip-flop hung on a leaf behind a gate that a stall shuts would lose
+its clock; the fix uses no flip-flop. The fix cannot change the idle ratio,
+since the bank clocks already stop when ``fe_ready`` is low at idle, so its
+gain is measured in the states that it targets.

@@ -412,7 +412,7 @@ written at edge *t*\ +10 at the latest. The top therefore closes a bank's
 gate for edge *e* only when none of the following held in any of the cycles
 *e*\ -10 to *e*\ -1:
 
-* a window was transferred,
+* a lookup was sent (a window transferred with the predictor enabled),
 * a training to that bank was outstanding, from the cycle in which it is
   sent until ``trn_done`` is seen or a flush drops it,
 * ``sts_sweep`` of that bank was high as the top sees it,
@@ -423,18 +423,31 @@ gate for edge *e* only when none of the following held in any of the cycles
 ``sts_sweep`` resets to 1, so the gate also stays open through the sweep
 after reset.
 
+A lookup opens every bank's gate at the next edge, one edge before the
+enable registers could, so the first lookup after a stall, a redirect or
+the enabling of the predictor finds its bank clocked. This early term is
+formed from the pin register of ``fe_ready``, the valid bit of the issue
+register's crossbar copy and the predictor bit of ``CTRL``, which are all
+high in every cycle that sends a lookup. After a core reset until the
+first front-end redirect, and while the predictor is disabled, fetch can
+be ready with no lookup to send, and the banks then stay stopped. With
+only the zero-bubble table disabled every window still makes a lookup. The
+term does not take the pin register of ``fe_redirect_valid``, so it is also
+high in the cycle after a front-end redirect, in which no lookup is sent;
+the redirected window's lookup follows in the next cycle unless fetch
+stalls at once.
+
 An assertion in the RTL bounds each gate from the other side. With
 ``scan_en`` low, a bank's clock may rise at edge *e* only when one of the
 reasons above held for that bank in one of the cycles *e*\ -15 to *e*\ +3.
-A training counts from its request at the bank's port until its
-``trn_done``. The bound reaches five cycles further back than the list
-because every reason reaches the gate through registers and a hold count,
-and three cycles past *e* because a training opens its bank's gate while
-it waits at the head of the queue. A window is taken as ``fe_ready`` high
-in the cycle before, since the gates open on the pin register of
-``fe_ready``. A gate that opens while fetch is ready and no window is
-transferred, as after a core reset before the first front-end redirect,
-is therefore not reported.
+A lookup counts in the cycle in which it is sent to any bank, and a
+training from its request at the bank's port until its ``trn_done``. The
+bound reaches five cycles further back than the list because every reason
+reaches the gate through registers and a hold count, and three cycles past
+*e* because a training opens its bank's gate while it waits at the head of
+the queue. A second assertion requires that a bank that is sent a lookup
+in cycle *t* is clocked at edge *t*\ +1, where its request registers take
+the lookup, so that a gate held shut in error is reported as well.
 
 Inside a bank, each pipeline stage is gated by its valid bit, and each
 first-level row (a set and a way) by its write enable. The valid bits are
@@ -987,6 +1000,13 @@ branch. The chain grows by one and its inversion count changes by one,
 since ``SDFHx1`` has only an inverted output. The fix then takes the cell
 off the spare table, so that the scan checks count it as chained.
 
+A fix lists every spare that it uses in ``eco/used_spares.csv``, with the
+cell, the net that it now drives and its function, and the used spares
+leave the level's spare table. The spare check holds each used spare to
+its place and cell in the released table, with no input left on a tie net
+and its output on the listed net, and checks every other spare as before.
+Its count and pitch then cover the spares still available.
+
 Size
 ----
 
@@ -1055,4 +1075,19 @@ loads the written value        already specifies
                                of the routed top, and release 1.2 takes it
                                into the RTL, the reference model and the
                                bench.
+the early term of the bank     fetch is ready with no lookup to send after
+gates and the hold count       a core reset before the first front-end
+reload wait for a lookup that  redirect and while the predictor is
+can be sent                    disabled, and release 1.2 clocked all four
+                               banks in both states (the bank gate states
+                               testbench counts an edge on every bank in
+                               every cycle). The early term now also takes
+                               the crossbar copy's valid bit and the
+                               predictor bit of ``CTRL``, both registers.
+                               The gate assertion takes a sent lookup as
+                               its reason in place of ``fe_ready``, and a
+                               second assertion requires the clock of a
+                               bank that is sent a lookup at the next
+                               edge. Release 1.2.1 makes the change in
+                               metal on release 1.2's spare cells.
 =============================  ===========================================
