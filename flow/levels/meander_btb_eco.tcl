@@ -15,3 +15,6 @@ set eco_signal_layers M2-M3
 # to its new pins ends on a kept wire of these layers.
 set eco_trim_layers {M1 V1 M2 V2 M3}
 set eco_anchor_layers {M2 M3}
+
+# The router's check of a routed layout stands with the tool.
+source tools/meander_btb_eco_route_check.tcl

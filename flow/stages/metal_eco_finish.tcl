@@ -51,7 +51,19 @@ foreach corner {SS FF} delay {max min} {
 report_checks -to $ends -corner SS -path_delay max -fields {slew cap fanout} -digits 1 >> $paths
 
 # the spliced layout against the router's rules
-detailed_route -check_only -output_drc $build/reports/metal_eco_final_drc.rpt -verbose 1
+set report $build/reports/metal_eco_final_drc.rpt
+file delete $report
+route_check $report
+if {![file exists $report]} {
+    error "eco: the router's check wrote no report $report"
+}
+set file [open $report]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$violations} {
+    error "eco: the router's check finds $violations violations in the spliced layout, listed in $report"
+}
+puts "eco: the router's check finds no violation in the spliced layout"
 
 save_stage metal_eco
 write_verilog $build/final.v
