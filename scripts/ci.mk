@@ -28,7 +28,8 @@ ci-early-%: build/%/place.def
 	signoff run signoff/$*.toml --early $< --out build/signoff/$*.early
 
 # Every level is rebuilt from a clean checkout to its GDS and hand-off
-# views, the fix of release 1.2.1 too, and the command then judges each
+# views, the fix of release 1.2.1 too with the patched sources and their
+# synthesis, which its configuration reads, and the command then judges each
 # configuration, the bank first, since the tops need its verdict. The
 # released top and the fixed top are then judged side by side, each run
 # writing its log beside its folder, which is printed when it ends. The own
@@ -37,7 +38,7 @@ ci-early-%: build/%/place.def
 # SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_FLAGS ?=
 
-signoff: finish abstract handoff eco-handoff
+signoff: finish abstract handoff eco-handoff eco-synth
 	@status=0; \
 	signoff run signoff/btb_bank.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/meander_btb.toml -j 4 $(SIGNOFF_FLAGS) > build/signoff/meander_btb.run.log 2>&1 & top=$$!; \
