@@ -173,6 +173,22 @@ commits, 1c8fc84 and ec4ca04, with ``make handoff`` (release 1.1:
 ``make eco-handoff``) in a clone of that commit. Release 1.1's top was an
 ECO of release 1.0.1's, with the banks of release 1.0.1.
 
+Release 1.2.1 is a fix in metal on release 1.2's layouts. The bank and its
+views are release 1.2's. The top's views are built by ``make eco-handoff``
+under ``build/handoff/meander_btb_eco/`` with the same names as the
+released top's, and its committed LEF, Liberty views, pin table and spare
+table are in ``views/meander_btb_eco/``. Its netlist, GDS, SPEF and
+Liberty views differ from release 1.2's; its LEF view and pin table equal
+them. Its plain SDC names the same reference registers as release 1.2's
+at SS and FF. At TT it names another register as the reference of
+``clk``, the one that sign-off's timing chooses on the fix's extraction,
+and ``make check-handoff-sdc-eco`` holds every port group to the project's
+constraints. Only the masks V1, M2, V2 and M3 of the top differ, as
+``make mask-compare`` shows on the assembled GDS; every base layer and
+every other mask is release 1.2's. The spare table of the fixed top lacks
+the two spares that the fix uses, which ``eco/used_spares.csv`` lists with
+what each now does, and the hand-off folder holds a copy of that list.
+
 Integration contract
 --------------------
 

@@ -202,3 +202,10 @@ eco-checks: eco-flat-timing eco-partition-budgets meander_btb_eco-scan-shift mea
 # frozen table holds V3 and up; M1 is held here too, since the new vias'
 # M1 enclosures lie inside the cells' pins and leave its mask as it was.
 MASK_HOLD := M1 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
+
+# the fix's changed wires, in the window that holds them
+doc/images/meander_btb_eco_changes.png: $(HANDOFF)/meander_btb/meander_btb.gds $(ECO_HANDOFF)/meander_btb.gds scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(HANDOFF)/meander_btb/meander_btb.gds $(ECO_HANDOFF)/meander_btb.gds $@ \
+		--box 124 108 160 130 --width 1000
+
+views: doc/images/meander_btb_eco_changes.png
