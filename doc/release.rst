@@ -1,6 +1,139 @@
 Meander-BTB releases
 ====================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 of Meander-BTB is commit 1d1d09d. It fixes release 1.2 in
+metal alone: the bank clock gates of the top opened, and their hold counts
+reloaded, whenever the pin register of ``fe_ready`` was high, so all four
+banks were clocked while fetch was ready with no lookup to send, after a
+core reset before the first redirect and while the predictor was disabled.
+The early term of the gates now also takes the lookup valid bit and the
+predictor bit (*Meander-BTB specification*, "Clock gating"). Release 1.2's
+base layers are kept: two spare cells that it placed take the new logic,
+and only the masks V1, M2, V2 and M3 of the top change. The bank, its
+layout and its views are release 1.2's.
+
+* ``eco/bank_gate_ready.patch`` changes the issue unit's early term and the
+  top's assertions. Release 1.2's RTL and scripts stay as they are, so
+  ``make`` still rebuilds release 1.2, and make applies the patch to a copy
+  under ``build/eco``. The specification lists the change after RTL freeze.
+* ``flow/stages/metal_eco.tcl`` connects ``spare_band_09_nor3`` and
+  ``spare_band_09_inv0`` in release 1.2's final layout, with no placement,
+  sizing, repair or fill, and routes only the six changed nets on M2 and M3
+  while every other wire is held. Two nets keep their old wires on M4 and
+  get a branch to their new pins (*Runs*, ``eco_bank_gates.rst``).
+* ``signoff/meander_btb_eco.toml`` judges the fixed top with the top's
+  limits and a frozen table whose start is release 1.2's routed top:
+  ports, pins, pin order, outline, placement, base layers and clock tree
+  kept, every mask from V3 up held, and no cell added, removed, moved or
+  resized.
+* The used spares leave the fixed top's spare table and stand in
+  ``eco/used_spares.csv``; the spare check takes that list. The check no
+  longer prints a member that the plan never had, and fails on any spare
+  line of the settings that it cannot place.
+* The bank gate states testbench (``tests/cases/bank_gate_states_tb.sv``)
+  counts each bank's clock edges and the power in each state in which fetch
+  is ready, before and after the fix, and the gate assertions run on the
+  patched RTL in every bench test and in those states.
+
+Sign-off of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 86 built every level from a clean checkout with ``make signoff
+SIGNOFF_FLAGS=--record`` on commit 79a0aa1. The bank (28 checks) and the
+released top (29 checks) passed. The fixed top's run stopped in every check
+that reads the patched sources, since no prerequisite of ``make signoff``
+built them; with that prerequisite added (commit 4941e23), the fixed top's
+run with ``--record`` in the same build passed 30 checks and wrote its
+figures to ``runs/signoff.csv``. The lock check was not applicable in that
+clone, which stood outside the project's folder. The own checks passed on
+its layouts: flat timing of both tops in both modes at SS and FF, the
+partition budgets (7 of 7 at each top), scan shift (17 of 17 chains), the
+four-state reset, the power ratio, the spare check at all three levels,
+the contract check, the mask comparison, the bank gate states, the
+assertions on the patched RTL and the hand-off constraints' check. The release
+run of commit 1d1d09d (run 87) is recorded in *Runs*, ``release_121.rst``.
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 28 of 28 steps
+on commit 4941e23 in 28 minutes.
+
+Release 1.2.1 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 86; release 1.2's are those of runs 83 and 86, equal for the
+released top.
+
+==========================================  ====================  ====================
+Item                                        Release 1.2           Release 1.2.1
+==========================================  ====================  ====================
+top setup slack, SS                         +42.5 ps              +32.6 ps (bank 1's
+                                                                  gate enable)
+top hold slack, FF                          +4.3 ps               +4.3 ps
+flat setup at SS, hold at FF                +38.4 ps, +4.4 ps     +32.9 ps, +4.4 ps
+bank setup SS, hold FF                      +11.5 ps, +13.3 ps    the same bank
+bank gate enables, setup SS (banks 0 to     +110.4, +132.9,       +37.7, +32.6, +48.1,
+3, hold count)                              +134.1, +147.7,       +49.9, +97.3 ps
+                                            +107.3 ps
+bank gate enables, hold FF                  +271.8, +236.4,       +282.9, +236.4,
+                                            +266.7, +220.3,       +273.9, +220.3,
+                                            +100.7 ps             +100.7 ps
+least delay behind responses, ``trn_done``  55.6, 58.5, 68.2 ps   55.6, 58.5, 68.2 ps
+and ``sts_sweep``
+cells added, removed, moved, resized        none                  0, 0, 0, 0
+spares at the top, used and left            0, 475                2, 473 (2.28%)
+nets routed again                           none                  6, 2 of them keeping
+                                                                  their wires on M4
+masks changed                               none                  V1, M2, V2, M3
+idle to full standard-cell power            8.48%, 2.618 of       8.45%, 2.608 of
+(workload)                                  30.880 mW             30.860 mW
+after reset, before the first redirect      13.614 mW, banks      2.611 mW, banks
+                                            clocked every cycle   stopped
+predictor disabled                          19.318 mW, clocked    5.721 mW, stopped
+zero-bubble table disabled                  24.020 mW, clocked    24.000 mW, clocked
+full load (states testbench)                24.030 mW             24.010 mW
+idle (states testbench)                     2.630 mW              2.610 mW
+static IR drop, top                         1.87%                 1.87%
+wire length, top                            279,664 um            279,748 um
+mutants caught at the top, all and control  29 of 30, 19 of 20    29 of 30, 19 of 20
+==========================================  ====================  ====================
+
+The states' power is the states testbench's, standard cells at SS with the
+SRAMs left out, over spans of 300 cycles with the top's and the four
+banks' netlists at gate level (``make gate-states-compare``). The fix cannot
+lower the idle figure, since ``fe_ready`` is low at idle and every bank
+clock already stopped there: idle moves by 0.01 to 0.02 mW, the
+resolution of the power report, and the ratio stays under the
+specification's 15%. In the two targeted states every bank's clock stops
+and the total falls by 81% and 70%; full load and the table-disabled state
+keep every clock edge.
+
+Open in release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* The early term does not take the pin register of ``fe_redirect_valid``.
+  In the cycle after a front-end redirect it is high though no lookup is
+  sent, and when fetch stalls at once every bank runs for its hold count,
+  14 edges each, which the gate assertion reports. ``make
+  eco-redirect-stall`` shows it and fails, a listed miss that stays out of
+  CI and ``make signoff``. A fourth term on the spares' NAND2x1 left the
+  enables 16 ps short (*Runs*, ``eco_bank_gates.rst``).
+* With the predictor disabled the banks stop, but the top still spends
+  5.14 mW against 2.06 mW in idle, since the issue unit's crossbar copy
+  loads every window. No limit applies to that state.
+* The bank gate enables keep 32.6 to 49.9 ps at SS, where they had 110 to
+  148 ps; the enable of bank 1 is now the top's worst setup path.
+* The sign-off command's frozen check counts the new vias' M1 enclosures on
+  M1, so its ``layers`` hold V3 and up, and the own mask comparison shows
+  M1 unchanged.
+* The fix uses no spare flip-flop, so bringing one into a clock tree and a
+  scan chain in metal is still specified and not tried.
+* The sign-off command's bench still runs without assertions; the
+  assertions run in the own simulations of ``make eco-assertions`` and
+  ``make check-bad-assertions``.
+* Release 1.2's other open items stand (below), apart from the assertion's
+  reason, now a sent lookup, and the spare check's stray item, now gone.
+
 Release 1.2
 -----------
 
@@ -31,10 +164,10 @@ Releases 1.0.1 and 1.1 are rebuilt from their commits, 1c8fc84 and
 ec4ca04, by ``make signoff`` in a clone of the commit. Their sign-off stands
 in their release runs, 49 and 81. A sign-off run of either commit today
 compares its bench with the locked bench of this release, which their RTL
-does not pass, so it fails its lock and bench checks. The ECO stage
-(``flow/stages/functional_eco.tcl``, ``eco/eco.mk``, ``eco/layout.mk``)
-stays in the flow for the next change, and its rules are included once a
-change is configured. The release 1.1 configuration, its design
+does not pass, so it fails its lock and bench checks. The functional ECO stage of
+release 1.1 stayed in the flow for the next change; release 1.2.1 replaced
+it by a stage that changes metal alone, and it stays in release 1.1's
+commit. The release 1.1 configuration, its design
 description, its patches and its committed views left main, since they no
 longer apply.
 

@@ -86,6 +86,13 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 84    btb_bank     sign-off    +11.5      0           +13.3      0           0          6,105        ``release_120.rst``
 84    meander_btb  sign-off    +42.5      0           +4.3       0           0          3,414        ``release_120.rst``
 84    both         flat        +38.4      0           +4.4       n/a         n/a        n/a          ``release_120.rst``
+85    fixed top    route       +27.7      0           +5.2       0           0          n/a          ``eco_bank_gates.rst``
+85    fixed top    sign-off    +32.6      0           +4.3       0           0          3,414        ``eco_bank_gates.rst``
+86    btb_bank     sign-off    +11.5      0           +13.3      0           0          6,105        ``release_121.rst``
+86    meander_btb  sign-off    +42.5      0           +4.3       0           0          3,414        ``release_121.rst``
+86    fixed top    sign-off    +32.6      0           +4.3       0           0          3,414        ``release_121.rst``
+86    fixed top,   flat        +32.9      0           +4.4       n/a         n/a        n/a          ``release_121.rst``
+      banks
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -214,3 +221,17 @@ Run 84 is the release run of release 1.2, ``make signoff`` with
 ``--release`` on commit aafc586 from a clean checkout with an empty build
 folder. Both levels pass with the release bars, its figures equal those of
 run 83, and the own checks pass on its layouts.
+
+Run 85 is the working build of release 1.2.1: the fix's stage in five
+forms on release 1.2's final layout, judged by the flow's timing with its
+own extraction (the first row, the form kept), and a whole sign-off run of
+the fix's configuration on the form kept, which failed only ``rebuilt``,
+``levels`` and ``record`` (*Runs*, ``eco_bank_gates.rst``).
+
+Run 86 is the record run of release 1.2.1, ``make signoff`` with
+``--record`` on commit 79a0aa1 from a clean checkout with an empty build
+folder, and the fixed top's run again with ``--record`` in the same build
+on commit 4941e23, after ``make eco-synth``: every level passes, and the
+own checks pass on their layouts. Its figures are those of
+``signoff.csv``.
+

@@ -10,23 +10,30 @@ port complete the top level (`meander_btb`).
 
 ![Assembled layout of the top level with the contents of its four bank copies](doc/images/meander_btb_assembled_small.png)
 
-**Release 1.2** is commit aafc586, the next base layers: both levels are
-laid out again with spare cells (608 in a bank, 475 at the top, about 2% of
-each level's placed cells), so that a later fix can be made in metal alone.
-The loadable event counters of release 1.1 are in the RTL, the top's hold
-repair is near its need, the hand-off constraints are plain SDC, and the RTL
-asserts the reasons that open each bank's clock gate. The ports, pin shapes,
-pin order and outlines are those of release 1.1, which a check holds. Two
-whole runs from clean checkouts sign it off: `make signoff
-SIGNOFF_FLAGS=--record` (runs/ run 83) wrote `runs/signoff.csv`, and `make
-signoff SIGNOFF_FLAGS=--release` (run 84) gives **SIGNOFF PASS** at
-`btb_bank` and at `meander_btb` with the release bars and nothing pending.
-The own checks pass on those layouts: flat timing across both levels, the
-partition budgets, the scan shift through every chain with the spare
-flip-flops counted apart, the four-state reset simulation, the idle-to-full
-power ratio, the spare check, the contract check and the hand-off
-constraints' check. `doc/release.rst` lists what changed and every weakness
-that stays open, and `runs/release_120.rst` the runs.
+**Release 1.2.1** is commit 1d1d09d, a fix of release 1.2 in metal alone.
+Release 1.2 clocked all four banks whenever fetch was ready, even with no
+lookup to send (after a core reset before the first redirect, and with the
+predictor disabled); the early term of the bank clock gates now also takes
+the lookup valid bit and the predictor bit. Two spare cells that release
+1.2 placed take the new logic, six nets are routed again, no cell is added,
+moved or resized, and only the masks V1, M2, V2 and M3 of the top change.
+The bank is release 1.2's. In the two targeted states every bank clock
+stops and the block's standard-cell power falls from 13.6 to 2.6 mW and
+from 19.3 to 5.7 mW. Run 86 (`make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout) gives **SIGNOFF PASS** at `btb_bank`, at `meander_btb`
+(release 1.2's top, unchanged) and at `meander_btb_eco` (release 1.2.1).
+The release run of commit 1d1d09d, run 87 with `--release`, is recorded in
+`runs/release_121.rst` once it ends. `doc/release.rst` lists what changed and what stays open,
+`runs/eco_bank_gates.rst` the work on the fix.
+
+![The fix's new wires (red) and removed wires (blue) on the band of the top, with M1 to M4 in grey](doc/images/meander_btb_eco_changes.png)
+
+**Release 1.2** is commit aafc586, the base layers that release 1.2.1
+keeps: both levels laid out with spare cells (608 in a bank, 475 at the
+top), the loadable event counters in the RTL, the top's hold repair near its
+need, plain hand-off constraints and the RTL's assertions on the bank clock
+gates. Its runs 83 and 84 sign it off with the release bars
+(`runs/release_120.rst`).
 
 Releases 1.0.1 (commit 1c8fc84) and 1.1 (commit ec4ca04, the counters made
 as a functional ECO of the routed top) are rebuilt from their commits with
@@ -37,7 +44,9 @@ does not pass, so it fails its lock and bench checks.
 
 The RTL and the outline are frozen, as the specification states under
 "RTL freeze and outline", with the later changes that it lists: the
-round-robin pointer at a flush, the assertions and the loadable counters.
+round-robin pointer at a flush, the assertions, the loadable counters
+and, as a patch in `eco/` made in metal, the qualified early term of the
+bank gates.
 The planned size is the first synthesis's, 22,000 cells a bank and 15,500
 at the top (105,000 in all), against the early estimate of 313,000 cells at
 `L1_WAYS` = 4. No function was added or removed to approach the estimate,
@@ -45,10 +54,11 @@ and the size limit is twice the planned size.
 
 ## Targets and results
 
-Figures come from run 83, the record run on commit 339bd41
-(`build/signoff/btb_bank`, `build/signoff/meander_btb` and the own checks
-after them), which run 84 on the release commit repeats, unless a row names
-another run.
+Figures come from run 86, the record run of release 1.2.1 from a clean
+checkout (`build/signoff/btb_bank`, `build/signoff/meander_btb`,
+`build/signoff/meander_btb_eco` and the own checks after them), for the
+fixed top where the two tops differ; the bank's and the released top's
+figures equal those of run 83, release 1.2's record run.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -59,14 +69,16 @@ another run.
 | bank setup slack, SS | at least 0 | +11.5 ps (func) | bank sign-off slack check |
 | bank hold slack | at least 0 | +13.3 ps (FF), +35.5 ps (shift, SS) | same |
 | bank port-register skew | within 42.5 ps | 20.9 ps | bank sign-off clocks check |
-| top setup and hold slack | at least 0 | +42.5 ps SS, +4.3 ps FF | top sign-off slack check, banks timed with their hand-off views |
-| flat setup and hold slack, both modes, SS and FF | at least 0 | +38.4 ps SS, +4.4 ps FF; inside each bank copy hold +13.9 ps FF | own check `make flat-timing` |
+| top setup and hold slack | at least 0 | +32.6 ps SS, +4.3 ps FF (release 1.2: +42.5 ps, +4.3 ps) | top sign-off slack check, banks timed with their hand-off views |
+| flat setup and hold slack, both modes, SS and FF | at least 0 | +32.9 ps SS, +4.4 ps FF (release 1.2: +38.4 ps, +4.4 ps); inside each bank copy hold +13.9 ps FF | own checks `make eco-flat-timing`, `make flat-timing` |
 | bank port minimum delays kept by the top | every group at or below its derived figure | 7 of 7 groups; the top gives at least 55.6 ps behind the responses (need 30), 58.5 ps behind `trn_done` and 68.2 ps behind `sts_sweep` (need 35) | own check `make partition-budgets` |
 | static IR drop | 1% bank, 2% top (3% in all) | 0.75% bank, 1.87% top | sign-off IR checks, top fed at the bump sites |
-| idle to full standard-cell power | at most 15% | 8.48% whole design (2.618 of 30.880 mW) | own check `make checks-power` on the final netlists, each bank copy from its own activity, SS |
+| idle to full standard-cell power | at most 15% | 8.45% whole design (2.608 of 30.860 mW; release 1.2: 8.48%) | own checks `make eco-checks-power`, `make checks-power` on the final netlists, each bank copy from its own activity, SS |
 | SLVT share | at most 32% | 0% at both levels | own check `checks/vt_share.tcl` (CI) |
 | bank utilization | 62% | 63.3% with spares, 62.7% without | sign-off placement check |
-| spare cells | about 2% of placed cells, every group within its pitch | 608 in a bank (2.12%), 475 at the top (2.29%); groups within 23.9 and 25.2 um of the next (pitch 25 and 32 um) | own check `make <level>-check-spares` |
+| spare cells | about 2% of placed cells, every group within its pitch | 608 in a bank (2.12%), 475 at the top (2.29%), of which release 1.2.1 uses 2 and leaves 473 (2.28%); groups within 23.9 and 25.2 um of the next (pitch 25 and 32 um) | own checks `make <level>-check-spares`, `make meander_btb_eco-check-spares` |
+| bank clocks while fetch is ready with no lookup | stopped | 0 edges a bank after reset and with the predictor disabled (release 1.2: every cycle); every cycle with the table disabled and at full load | own check `make gate-states-compare` |
+| fix in metal alone | base layers and held masks unchanged | 0 cells added, removed, moved or resized; 2 spares used; 6 nets routed again; masks changed V1, M2, V2, M3 | sign-off frozen check, own check `make mask-compare` |
 | die | about 1.2 to 1, frozen | 300.996 x 251.1 um, 75,580 um2 (1.199 to 1); bank 14,514 um2 | sign-off goals check |
 | pins, pin order and outline | those of release 1.1 | equal at both levels | own check `make check-contract` |
 | channel between banks | at most 12 um | 11.976 um | top final DEF |
@@ -80,6 +92,21 @@ another run.
 
 Every bank is equal, so the round trips are the same for each bank by
 construction; the bench measures them at the ports for each bank.
+
+Release 1.2.1 against release 1.2 (run 86; the states' power from the
+states testbench at gate level, standard cells at SS, SRAMs left out):
+
+| Item | 1.2 | 1.2.1 |
+|---|---|---|
+| top setup SS, hold FF | +42.5 ps, +4.3 ps | +32.6 ps, +4.3 ps |
+| flat setup SS, hold FF | +38.4 ps, +4.4 ps | +32.9 ps, +4.4 ps |
+| bank gate enables, setup SS | +110.4 to +147.7 ps | +32.6 to +49.9 ps |
+| power after reset, before the first redirect | 13.614 mW, banks clocked | 2.611 mW, banks stopped |
+| power with the predictor disabled | 19.318 mW, banks clocked | 5.721 mW, banks stopped |
+| power with the table disabled, full load, idle | 24.020, 24.030, 2.630 mW | 24.000, 24.010, 2.610 mW |
+| idle to full, workload | 8.48% | 8.45% |
+| spares used, left at the top | 0, 475 | 2, 473 |
+| nets routed again, masks changed | none | 6; V1, M2, V2, M3 |
 
 Release 1.2 against release 1.0.1 (run 81, the release run of 1.1, which
 built release 1.0.1's layouts):
@@ -107,28 +134,34 @@ budgets (`runs/top_hold_repair.rst`).
 ## Closed and open
 
 Closed: the specification, interface and floorplan note, the frozen RTL
-with assertions of four internal properties, the reference model and the
+with assertions of its internal properties, the reference model and the
 locked self-checking bench (12 runs), both levels synthesized, placed with
 spare cells, with scan chains and clock trees, routed with no router
-violation, taken through the ECO stage and merged to GDS, the partition
-budgets, whole sign-off runs that pass at both levels with the release
-bars, the own checks, the hand-off views of both levels with plain SDC and
-spare tables, the contract with release 1.1's pins, CI, and the loadable
-counters in the RTL. The pending list is empty.
+violation and merged to GDS, the fix of release 1.2.1 in metal alone on
+release 1.2's spares, the partition budgets, whole sign-off runs that pass
+at every level, the own checks, the hand-off views of both levels and of
+the fixed top with plain SDC and spare tables, the contract with release
+1.1's pins, and CI. The pending list is empty.
 
 Open, each written down in `doc/release.rst`:
 
-* The sign-off command's bench runs without assertions, so the bank gate
-  assertion does not count in its mutants check and the `head_bank` mutant
-  survives there; the own simulations of `make check-bad-assertions` catch
-  it. The assertion's window was measured on the RTL, and the RTL opens
-  the bank gates on the registered `fe_ready` even with no window.
+* A front-end redirect in the one cycle of a stall in which fetch is ready
+  opens every bank gate for 14 edges with no lookup, since the early term
+  does not take the redirect's pin register; the gate assertion reports
+  it, and `make eco-redirect-stall` shows it as a listed miss. A fourth
+  term on the spares left the enables 16 ps short.
+* With the predictor disabled the banks stop, but the top's crossbar copy
+  still loads every window (5.14 mW against 2.06 mW in idle).
+* The bank gate enables keep 32.6 to 49.9 ps at SS, and bank 1's is the
+  top's worst setup path.
+* The sign-off command's bench runs without assertions, so the assertions
+  run only in the own simulations (`make eco-assertions`, `make
+  check-bad-assertions`), and the `head_bank` mutant survives the
+  command's mutants check.
+* No fix has used a spare flip-flop; bringing one into a tree and a chain
+  in metal is specified and not tried.
 * The top gives 20 to 33 ps more than the need behind the bank outputs,
-  because the minimums rest on the bank view's clock-to-output, which reads
-  the bank's share about 20 ps above the flat run's. Flat hold at FF is
-  +4.4 ps, against +8.9 ps in release 1.0.1.
-* No fix has used a spare yet; bringing a spare flip-flop into a chain in
-  metal is specified and not tried.
+  and flat hold at FF is +4.4 ps.
 * The hand-off SDC's registers are chosen and compared in OpenROAD
   sessions set up as sign-off's timing is, not by the command itself.
 * The drop check takes the sign-off command's own power, which averages the
@@ -147,38 +180,42 @@ through detailed routing and its ECO stage, a gate on the flow's reports
 constraint runs on the placed designs, the equivalence checks, the own
 floorplan, utilization and Vt checks with their bad inputs, the partition
 budget check's and the assertions' bad inputs, the contract check on the
-committed views with its bad inputs, and the spare check at both levels
-with its bad inputs. On commit aafc586, the release commit of 1.2, it
-passed in a fresh clone with an empty HOME: 20 steps passed, 0 failed, in
-24 minutes (on 339bd41, the record run's commit, in 21 minutes). Later
-commits change only the README, the documents, the run records and the
-generated budget and timing-class tables, which equal those of the release
-run.
+committed views with its bad inputs, the spare check at both levels with
+its bad inputs, and for release 1.2.1 the fix's stage, its bench, its
+assertion runs on the patched RTL, its spare check, and the bad inputs of
+its assertions, spare check, bank gate states and mask comparison. On
+commit 4941e23 it passed in a fresh clone with an empty HOME: 28 steps
+passed, 0 failed, in 28 minutes. Later commits change the recorded figures,
+the run records, the documents and the fix's picture and its rule.
 
-`make signoff` rebuilds both levels to GDS and their hand-off views and
-runs the whole sign-off command on each level, the bank first, then the
-own checks: `make flat-timing`, `make scan-shift`, `make reset-x`, `make
-checks-power`, `make check-contract`, `make <level>-check-spares` and `make
-check-handoff-sdc`, each of which has a `check-bad-*` target that runs it on
-its bad input in `tests/cases/`, and writes again the timing classes
-(`runs/timing_classes.rst`) and the partition budgets
-(`doc/partition_budgets.rst`). `SIGNOFF_FLAGS` passes `--record` or
-`--release` to the command, which takes only one of them in a run. These
-checks read the sign-off runs' layouts, so they are not part of CI.
-`make handoff` writes the hand-off views of both levels under
-`build/handoff/<level>/`, with a manifest of each: netlist, GDS, LEF, pin
-table and spare table from the final layouts, the SPEF of each corner from
-a run of the sign-off command's extraction alone, each corner's Liberty view
-from it, and the plain SDC of each mode and corner. It reads the assembled
-GDS back with `checks/gds_readback.py` (bad inputs: `make check-bad-gds`).
-`make views` refreshes the committed LEF and Liberty views, pin tables and
-spare tables under `views/` and the pictures of the assembled layout;
+`make signoff` rebuilds every level to GDS and its hand-off views, the fix
+of release 1.2.1 too, and runs the whole sign-off command on the bank, then
+on the released top and the fixed top side by side, then the own checks:
+`make flat-timing`, `make scan-shift`, `make reset-x`, `make
+checks-power`, `make check-contract`, `make <level>-check-spares`, `make
+check-handoff-sdc`, and on the fixed top `make eco-checks` (flat timing,
+budgets, scan shift, reset, power ratio), `make eco-assertions`, `make
+meander_btb_eco-check-spares`, `make check-contract-eco`, `make
+mask-compare`, the bank gate states of both tops (`make
+gate-states-compare`) and `make check-handoff-sdc-eco`. Each check has a
+`check-bad-*` target that runs it on its bad input in `tests/cases/`. It
+writes again the timing classes (`runs/timing_classes.rst`) and the
+partition budgets (`doc/partition_budgets.rst`). `SIGNOFF_FLAGS` passes
+`--record` or `--release` to the command. These checks read the sign-off
+runs' layouts, so they are not part of CI. `make handoff` and `make
+eco-handoff` write the hand-off views under `build/handoff/<level>/`, with
+a manifest of each: netlist, GDS, LEF, pin table and spare table from the
+final layouts (the fixed top also the list of used spares), the SPEF of
+each corner from a run of the sign-off command's extraction alone, each
+corner's Liberty view from it, and the plain SDC of each mode and corner.
+The assembled GDS is read back with `checks/gds_readback.py` (bad inputs:
+`make check-bad-gds`). `make views` refreshes the committed views under
+`views/` (`views/meander_btb_eco/` for the fixed top) and the pictures;
 `signoff run` compares the committed views with the built ones. Release
 1.1's LEF views and pin tables, which the contract check compares with, are
 kept under `views/release_1.1/`. `make <level>-<stage>` runs part of the
-flow. The ECO stage of release 1.1 stays in `flow/stages/functional_eco.tcl`
-with `eco/eco.mk` and `eco/layout.mk`, whose rules are included once a
-change is configured in `signoff/meander_btb_eco.toml`.
+flow, and `make meander_btb_eco` the fix in metal
+(`flow/stages/metal_eco.tcl`, the change in `eco/bank_gate_ready.tcl`).
 
 The project needs the installed sign-off command `signoff` and the tools
 named in `tools/README.rst`, which also says which tool runs each step.
@@ -193,10 +230,10 @@ Build products go to `build/`, which may be a link to a cache folder.
 | `model/`, `tb/` | reference model and testbench |
 | `constraints/` | constraints by level and mode |
 | `flow/` | floorplan, power grid, placement, spare cells, scan, clock tree, routing, ECO and hand-off scripts |
-| `eco/` | make rules of a functional ECO on the routed top, for a later change |
+| `eco/` | the fix of release 1.2.1: its RTL patch, its change of the layout, the list of used spares and its make rules |
 | `tools/` | the tool layer: make include, synthesis script, layout hooks, equivalence |
 | `checks/`, `scripts/` | own checks and CI steps |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions |
-| `views/` | LEF and Liberty views, pin tables and spare tables of both levels, generated, for chip integration; release 1.1's LEF views and pin tables |
+| `views/` | LEF and Liberty views, pin tables and spare tables of both levels and of the fixed top, generated, for chip integration; release 1.1's LEF views and pin tables |
 | `doc/` | specification, interface, floorplan note, review table, integration notes, partition budgets and release note |
 | `runs/` | run table, run records and the recorded sign-off figures |
