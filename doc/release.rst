@@ -53,8 +53,16 @@ its layouts: flat timing of both tops in both modes at SS and FF, the
 partition budgets (7 of 7 at each top), scan shift (17 of 17 chains), the
 four-state reset, the power ratio, the spare check at all three levels,
 the contract check, the mask comparison, the bank gate states, the
-assertions on the patched RTL and the hand-off constraints' check. The release
-run of commit 1d1d09d (run 87) is recorded in *Runs*, ``release_121.rst``.
+assertions on the patched RTL and the hand-off constraints' check. Run 87,
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the release
+commit with an empty build folder, gave SIGNOFF PASS under the release bars
+with nothing pending at ``btb_bank`` (30 checks, record 28 of 28),
+``meander_btb`` (31 checks, record 29 of 29) and ``meander_btb_eco`` (32
+checks, frozen 21 of 21, record 29 of 29). Its own checks had passed as far
+as they had run when the release was landed: flat timing, the budgets,
+scan shift and reset at every level, the released top's power ratio and
+the spare and contract checks of the bank and the released top; the fixed
+top's remaining own checks stand on run 86 (*Runs*, ``release_121.rst``).
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed 28 of 28 steps
 on commit 4941e23 in 28 minutes.
 

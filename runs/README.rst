@@ -93,6 +93,9 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 86    fixed top    sign-off    +32.6      0           +4.3       0           0          3,414        ``release_121.rst``
 86    fixed top,   flat        +32.9      0           +4.4       n/a         n/a        n/a          ``release_121.rst``
       banks
+87    btb_bank     sign-off    +11.5      0           +13.3      0           0          6,105        ``release_121.rst``
+87    meander_btb  sign-off    +42.5      0           +4.3       0           0          3,414        ``release_121.rst``
+87    fixed top    sign-off    +32.6      0           +4.3       0           0          3,414        ``release_121.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -234,4 +237,10 @@ folder, and the fixed top's run again with ``--record`` in the same build
 on commit 4941e23, after ``make eco-synth``: every level passes, and the
 own checks pass on their layouts. Its figures are those of
 ``signoff.csv``.
+
+Run 87 is the release run of release 1.2.1, ``make signoff`` with
+``--release`` on commit 1d1d09d from a clean checkout with an empty build
+folder: every level passes with the release bars, each figure within its
+bound of ``signoff.csv``. Its own checks had passed as far as they had run
+when the release was landed.
 
