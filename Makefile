@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/period.mk
 
 THREADS ?= 8
 LEVELS := btb_bank meander_btb
@@ -28,7 +29,7 @@ stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | sha256sum > $(1).new && \
 btb_bank_VIEWS := build/btb_bank/abstract/btb_bank.lef $(foreach corner,$(CORNERS),build/btb_bank/abstract/btb_bank_$(corner).lib)
 meander_btb_INPUTS := $(btb_bank_VIEWS)
 
-level_inputs = tools/tools.mk $(sort $(wildcard tools/$(1)_*.tcl)) flow/stages/open.tcl flow/levels/$(1).tcl \
+level_inputs = tools/tools.mk flow/period.mk $(sort $(wildcard tools/$(1)_*.tcl)) flow/stages/open.tcl flow/levels/$(1).tcl \
 	$(sort $(wildcard flow/levels/$(1)/*.tcl)) $(sort $(wildcard constraints/$(1).*.sdc)) $($(1)_INPUTS)
 scan_inputs = $(if $(filter floorplan place cts,$(1)),$(sort $(wildcard flow/scan/*.tcl)))
 # scripts that a stage sources beside its own
@@ -269,6 +270,7 @@ include checks/simulation.mk
 include checks/gate_states.mk
 include checks/contract.mk
 include checks/mask_compare.mk
+include checks/grade_configs.mk
 include scripts/ci.mk
 include scripts/ci_gates.mk
 

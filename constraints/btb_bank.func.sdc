@@ -1,4 +1,8 @@
-create_clock -name clk -period 851 [get_ports clk]
+# The core period in ps is the constraints' one parameter: 851 for the
+# mission's grade and 800 for the 1.25 GHz grade. A session that reads
+# these constraints without it stops here.
+set core_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -22,13 +26,25 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # partition budget
-# The top takes 596 ps of each port path, counted from the mean clock arrival
-# at the registers, and leaves 255 ps to the bank.
+# The bank keeps 255 ps of each port path at both periods, counted from the
+# mean clock arrival at the registers, and the top takes the rest: 596 ps
+# at 851 ps and 545 ps at 800 ps. The shares are the measured ones of each
+# side, not a fixed fraction of the cycle.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set bank_share 255
+set top_share [expr {$core_period - $bank_share}]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 596 $inputs
-set_output_delay {*}$outside -max 596 [all_outputs]
+set_input_delay {*}$outside -max $top_share $inputs
+set_output_delay {*}$outside -max $top_share [all_outputs]
+
+# The scan inputs are static in this mode, since the test controller holds
+# them while scan_en is 0. At 851 ps they keep the top's share of release
+# 1.2; at a shorter period they take a token budget of 100 ps, as the top's
+# scan inputs do.
+if {$core_period < 851} {
+    set_input_delay {*}$outside -max 100 [get_ports scan_in*]
+}
 
 # least delays of the top
 # Each group's minimum is the least delay that the top gave it in flat

@@ -1,5 +1,9 @@
 # clocks
-create_clock -name clk -period 851 [get_ports clk]
+# The core period in ps is the constraints' one parameter: 851 for the
+# mission's grade and 800 for the 1.25 GHz grade. A session that reads
+# these constraints without it stops here.
+set core_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ahb_clk -period 1250 [get_ports ahb_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -103,7 +107,7 @@ set_false_path -setup -to [get_pins u_bank*/scan_in*]
 # bounded to one core cycle, the specification's limit on a crossing, and has
 # no hold check because the receiving register samples it only after the
 # synchronizer has settled.
-set crossing_bound 851
+set crossing_bound $core_period
 
 # into the core synchronizer of the request
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_pins {u_csr.u_req_sync.first*/D}]

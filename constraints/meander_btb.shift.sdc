@@ -64,7 +64,9 @@ set_min_delay 81 -through [get_pins u_bank*/sts_sweep]
 # core cycle into each synchronizer and for each held bus, the
 # specification's limit on a crossing, with no hold check because the
 # receiving register samples only after the synchronizer has settled.
-set crossing_bound 851
+# The core period in ps is the constraints' one parameter, as in mode func.
+set core_period $::env(CLK_PERIOD_PS)
+set crossing_bound $core_period
 
 # into the core synchronizer of the request
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_pins {u_csr.u_req_sync.first*/D}]

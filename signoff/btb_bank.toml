@@ -9,12 +9,15 @@ gds = "build/btb_bank/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/btb_bank.func.sdc"]
+vars = { CLK_PERIOD_PS = "851" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/btb_bank.shift.sdc"]
+vars = { CLK_PERIOD_PS = "851" }
 
-# partition budget: the top's side of each port path is 70% of the cycle.
+# partition budget: the bank keeps 255 ps of each port path, and the top's
+# side is the rest of the cycle, 596 ps at 851 ps.
 # The minimum of each group is the least delay of the top in flat timing at
 # FF less a margin, as the specification's bank port budget derives it.
 [[timing.port]]
