@@ -9,6 +9,7 @@ module btb_csr (
   output logic        ack,
   output logic [31:0] ack_rdata,
   output logic        ctl_predictor,
+  output logic        ctl_predictor_next,
   output logic        ctl_zbt,
   output logic        ctl_l2,
   output logic        ctl_train,
@@ -88,6 +89,9 @@ module btb_csr (
       ctrl <= req_wdata[3:0];
 
   assign ctl_predictor = ctrl[0];
+  // the predictor bit that the next edge loads, for the early term of the
+  // bank clock gates
+  assign ctl_predictor_next = ~rst_n | (ctrl_write ? req_wdata[0] : ctrl[0]);
   assign ctl_zbt = ctrl[1];
   assign ctl_l2 = ctrl[2];
   assign ctl_train = ctrl[3];

@@ -9,6 +9,7 @@ module btb_issue (
   input  logic [47:2]      fe_redirect_pc,
 
   input  logic             ctl_predictor,
+  input  logic             ctl_predictor_next,
   input  logic             ctl_zbt,
   input  logic             flush_start,
 
@@ -70,7 +71,7 @@ module btb_issue (
 
   output logic             fe_redirect_check,
   output logic             fe_redirect_report,
-  output logic             fe_ready_gate,
+  output logic             fe_ready_gate_next,
 
   output logic             ev_window,
   output logic             ev_zbt_hit
@@ -103,7 +104,6 @@ module btb_issue (
   logic        fe_ready_loop;
   logic        fe_ready_lookup;
   logic        fe_ready_output;
-  logic        fe_ready_clock;
   logic [47:2] fe_pc;
 
   always_ff @(posedge clk) begin
@@ -116,7 +116,6 @@ module btb_issue (
     fe_ready_loop <= fe_ready & reset_pin_n;
     fe_ready_lookup <= fe_ready & reset_pin_n;
     fe_ready_output <= fe_ready & reset_pin_n;
-    fe_ready_clock <= fe_ready & reset_pin_n;
   end
 
   always_ff @(posedge clk)
@@ -125,7 +124,6 @@ module btb_issue (
 
   assign fe_redirect_check = fe_redirect_kill;
   assign fe_redirect_report = fe_redirect_output;
-  assign fe_ready_gate = fe_ready_clock;
 
   logic table_enable;
   logic control_clk;
@@ -341,6 +339,15 @@ module btb_issue (
   logic [2:0] lookup_number;
 
   assign lookup_go = lookup_valid & fe_ready_lookup & ~fe_redirect_lookup;
+
+  // The early term of the bank clock gates is a register beside the gates,
+  // in the crossbar, loaded at the edge that loads the pin registers with
+  // the value that lookup_go & ctl_predictor, a sent lookup, takes in the
+  // next cycle: fetch ready, no front-end redirect and the reset pin high,
+  // taken at the pins as the pin registers take them, and the crossbar
+  // copy's valid bit and the predictor bit as that edge loads them.
+  assign fe_ready_gate_next = fe_ready & reset_pin_n & ~fe_redirect_valid
+                            & rst_n & (lookup_valid | load_lookup) & ctl_predictor_next;
 
   always_ff @(posedge control_clk)
     if (!rst_n)

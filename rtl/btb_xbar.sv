@@ -60,7 +60,7 @@ module btb_xbar (
   output logic             table_blocked,
 
   // bank clocks
-  input  logic             ready_gate,
+  input  logic             ready_gate_next,
   input  logic [3:0]       train_active,
   input  logic [3:0]       bank_reset_busy,
   input  logic [3:0]       bank_reset_done,
@@ -251,9 +251,18 @@ module btb_xbar (
 
   // A bank keeps its clock for a while after its last request, so that
   // deferred reads, fills and the clearing of its response registers end.
+  // The early term: one register for each bank's gate, beside it, on the
+  // free clock. Each holds a sent lookup in the cycle in which it is sent,
+  // so that the lookup finds every bank clocked at the next edge, one edge
+  // before the enable registers could.
+  logic [3:0] ready_gate;
+
+  always_ff @(posedge clk)
+    ready_gate <= {4{ready_gate_next}};
+
   always_comb
     for (int b = 0; b < 4; b++)
-      activity[b] = ready_gate | bank_reset_busy[b] | sweep[b] | flush_start | flush_active
+      activity[b] = ready_gate[b] | bank_reset_busy[b] | sweep[b] | flush_start | flush_active
                   | flush_busy | train_active[b];
 
   // The counts change only under activity or while a gate is still
@@ -276,12 +285,13 @@ module btb_xbar (
       gate_enable[b] <= activity[b] | (hold_count[b] != 4'd0);
     end
 
-  // The pin register of fe_ready opens the gates for the first window
-  // after a stall, one cycle before the enable registers can.
+  // The early term opens the gates for the first lookup after a stall, a
+  // redirect or the enabling of the predictor, one cycle before the enable
+  // registers can.
   for (genvar b = 0; b < 4; b++) begin : gate
     btb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (gate_enable[b] | ready_gate),
+      .enable      (gate_enable[b] | ready_gate[b]),
       .test_enable (scan_en),
       .gated_clk   (bank_clk[b])
     );

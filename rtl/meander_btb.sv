@@ -78,6 +78,7 @@ module meander_btb #(
   logic        ack;
   logic [31:0] ack_rdata;
   logic        ctl_predictor;
+  logic        ctl_predictor_next;
   logic        ctl_zbt;
   logic        ctl_l2;
   logic        ctl_train;
@@ -131,6 +132,7 @@ module meander_btb #(
     .ack                (ack),
     .ack_rdata          (ack_rdata),
     .ctl_predictor      (ctl_predictor),
+    .ctl_predictor_next (ctl_predictor_next),
     .ctl_zbt            (ctl_zbt),
     .ctl_l2             (ctl_l2),
     .ctl_train          (ctl_train),
@@ -198,7 +200,7 @@ module meander_btb #(
   logic [2:0]        lookup_id;
   logic              fe_redirect_check;
   logic              fe_redirect_report;
-  logic              fe_ready_gate;
+  logic              fe_ready_gate_next;
 
   btb_issue u_issue (
     .clk                (clk),
@@ -209,6 +211,7 @@ module meander_btb #(
     .fe_redirect_valid  (fe_redirect_valid),
     .fe_redirect_pc     (fe_redirect_pc),
     .ctl_predictor      (ctl_predictor),
+    .ctl_predictor_next (ctl_predictor_next),
     .ctl_zbt            (ctl_zbt),
     .flush_start        (flush_start),
     .region_written     (region_written),
@@ -264,7 +267,7 @@ module meander_btb #(
     .lookup_id          (lookup_id),
     .fe_redirect_check  (fe_redirect_check),
     .fe_redirect_report (fe_redirect_report),
-    .fe_ready_gate      (fe_ready_gate),
+    .fe_ready_gate_next (fe_ready_gate_next),
     .ev_window          (ev_window),
     .ev_zbt_hit         (ev_zbt_hit)
   );
@@ -347,7 +350,7 @@ module meander_btb #(
     .flush_active    (flush_active),
     .flush_busy      (flush_busy),
     .table_blocked   (table_blocked),
-    .ready_gate      (fe_ready_gate),
+    .ready_gate_next (fe_ready_gate_next),
     .train_active    (train_active),
     .bank_reset_busy (bank_reset_busy),
     .bank_reset_done (bank_reset_mirror),
@@ -662,11 +665,12 @@ module meander_btb #(
   // With scan off, a bank's clock may rise at edge e only for one of the
   // reasons of *Meander-BTB specification*, "Clock gating", held in cycles
   // e-15 to e+3. Each edge is judged four cycles late, once the cycles after
-  // it are known.
+  // it are known. A bank that is sent a lookup must also be clocked at the
+  // next edge, so that a gate held shut in error is seen as well.
   localparam int GATE_AFTER = 15;
   localparam int GATE_AHEAD = 4;
 
-  // The assertion judges from the first edge of the first reset on, since a
+  // The assertions judge from the first edge of the first reset on, since a
   // simulation may start from any state. Nothing else reads this flag.
   logic checked = 1'b0;
 
@@ -674,7 +678,7 @@ module meander_btb #(
     if (!reset_n)
       checked <= 1'b1;
 
-  logic                                  fetch_ready;
+  logic                                  lookup_sent;
   logic [3:0]                            training_outstanding;
   logic [3:0]                            gate_reason;
   logic [3:0]                            gate_toggle;
@@ -683,14 +687,14 @@ module meander_btb #(
   logic [3:0][GATE_AHEAD-1:0]            opened_history;
   logic [3:0][GATE_AFTER+GATE_AHEAD-1:0] reason_history;
 
-  always_ff @(posedge clk) begin
-    fetch_ready <= fe_ready;
+  assign lookup_sent = lookup_go & ctl_predictor;
+
+  always_ff @(posedge clk)
     training_outstanding <= (training_outstanding | bank_trn_valid) & ~bank_trn_done & ~{4{flush_start}} & {4{reset_n}};
-  end
 
   always_comb
     for (int b = 0; b < 4; b++)
-      gate_reason[b] = fetch_ready | bank_trn_valid[b] | training_outstanding[b] | sts_sweep[b] | flush_start | flush_busy
+      gate_reason[b] = lookup_sent | bank_trn_valid[b] | training_outstanding[b] | sts_sweep[b] | flush_start | flush_busy
                      | ~reset_n | ~bank_reset_first[b] | ~bank_reset_mirror[b] | scan_en;
 
   // a bank's clock rose at the last edge when its toggle moved
@@ -717,6 +721,9 @@ module meander_btb #(
   for (genvar b = 0; b < 4; b++) begin : g_gate_check
     assert property (@(posedge clk) disable iff (!checked) opened_history[b][GATE_AHEAD-1] !== 1'b1 || (|reason_history[b]) !== 1'b0)
       else $error("bank %0d clock rose with no reason to open its gate", b);
+
+    assert property (@(posedge clk) disable iff (!checked) (lk0_valid[b] | lk1_valid[b]) === 1'b1 |=> gate_opened[b] === 1'b1)
+      else $error("bank %0d clock did not rise for the lookup sent to it", b);
   end
 
 endmodule
