@@ -258,6 +258,13 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),build/$(level)/$(stage).def)
 doc/images/%.png: build/%/final.def flow/stages/picture.tcl
 	WIDTH=640 $(call picture,$*,$<,$@)
 
+# worst setup slack at SS by path class, and the threshold voltage shares,
+# of one stage's database: make LEVEL-classes-STAGE
+CLASS_STAGES := place cts grt route eco finish
+$(foreach level,$(LEVELS),$(foreach stage,$(CLASS_STAGES),$(eval $(level)-classes-$(stage): build/$(level)/$(stage).odb ; \
+	$$(call layout_stage,$(level),classes,STAGE=$(stage),_$(stage)) && cat build/$(level)/reports/classes_$(stage).tsv)))
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(CLASS_STAGES),$(level)-classes-$(stage)))
+
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 $(STAGES): %: $(foreach level,$(LEVELS),$(level)-%)
 abstract: btb_bank-abstract

@@ -425,17 +425,19 @@ after reset.
 
 A lookup opens every bank's gate at the next edge, one edge before the
 enable registers could, so the first lookup after a stall, a redirect or
-the enabling of the predictor finds its bank clocked. This early term is
-formed from the pin register of ``fe_ready``, the valid bit of the issue
-register's crossbar copy and the predictor bit of ``CTRL``, which are all
-high in every cycle that sends a lookup. After a core reset until the
-first front-end redirect, and while the predictor is disabled, fetch can
-be ready with no lookup to send, and the banks then stay stopped. With
-only the zero-bubble table disabled every window still makes a lookup. The
-term does not take the pin register of ``fe_redirect_valid``, so it is also
-high in the cycle after a front-end redirect, in which no lookup is sent;
-the redirected window's lookup follows in the next cycle unless fetch
-stalls at once.
+the enabling of the predictor finds its bank clocked. This early term is a
+register for each gate, placed beside it and clocked from the balanced
+tree, and it holds exactly a sent lookup: it is loaded at the edge that
+loads the pin registers, from ``fe_ready``, ``fe_redirect_valid`` and
+``rst_n`` at the pins, the valid bit of the issue register's crossbar copy
+as that edge loads it, and the predictor bit of ``CTRL`` as that edge loads
+it. After a core reset until the first front-end redirect, while the
+predictor is disabled and in the cycle after a front-end redirect, fetch
+can be ready with no lookup to send, and the banks then stay stopped. With
+only the zero-bubble table disabled every window still makes a lookup. At
+800 ps a gate's enable must settle about 430 ps after the top's clock edge,
+since the gates sit on an early branch of the tree, so the term cannot be
+made of gates behind registers near the pins.
 
 An assertion in the RTL bounds each gate from the other side. With
 ``scan_en`` low, a bank's clock may rise at edge *e* only when one of the
@@ -1090,4 +1092,15 @@ can be sent                    disabled, and release 1.2 clocked all four
                                bank that is sent a lookup at the next
                                edge. Release 1.2.1 makes the change in
                                metal on release 1.2's spare cells.
+the early term of the bank     release 1.2.1's term still opened every
+gates is a register beside     gate in the cycle after a front-end
+each gate, loaded a cycle      redirect, in which no lookup is sent (the
+ahead                          bank gate states testbench's redirect case,
+                               14 edges a bank), and its three registers
+                               lie up to 245 um from the gate of bank 1,
+                               which the 1.25 GHz grade's 430 ps to the
+                               enable cannot carry. The term now holds
+                               exactly a sent lookup, from the pins as the
+                               pin registers take them. Release 1.3 makes
+                               the change in the RTL.
 =============================  ===========================================

@@ -53,8 +53,11 @@ set clock_gate_cell ICGx1_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set tap_cell TAPCELL_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+# The tree is LVT. Every port path is charged the on-chip variation of the
+# tree's depth, 5% each way, and the top's tree is as deep as the bank's
+# insertion, 305 ps in RVT, and its own.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_R
 set fill_cells {}
 foreach flavor {R L} {

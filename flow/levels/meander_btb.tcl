@@ -74,8 +74,11 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set tap_cell TAPCELL_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+# The tree is LVT. Every port path is charged the on-chip variation of the
+# tree's depth, 5% each way, which at 800 ps the RVT tree's 630 ps at the
+# top did not leave.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_R
 set fill_cells {}
 foreach flavor {R L} {

@@ -9,8 +9,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the whole die and land on the banks' M6 straps. M8 and M9 carry power only
 # and are fed at the bumps, so the grid has no pins of its own. The current
 # of a bank spreads from bumps 50 um apart through metal of 0.4 ohm a square,
-# so the M8 straps are as wide as M8 allows (2 um) and the M9 straps as wide
-# as their spacing allows (2.2 um). The banks' M6 pin straps are only
+# so the M8 straps are as wide as M8 allows (2 um) and each rail's M8 and M9
+# straps stand as close as the wide-metal spacing of 1 um allows. A bank
+# draws 49.2 mW at 1.25 GHz where it drew 46.2 mW at 1.175 GHz, so the M8
+# pitch is 6.08 um where it was 6.4 um, and the M9 straps are 2.6 um wide
+# every 7.2 um where they were 2.2 um every 6.4 um. The banks' M6 pin straps are only
 # 0.288 um wide, so M7 straps of each rail cross them every 5.4 um, as wide
 # as the rule deck allows (0.608 um: at most 0.64 um, and no even multiple
 # of 32 nm), and placed so that the middles of the banks lie between a VDD
@@ -34,8 +37,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.608 -pitch 5.4 -offset 0.64
-add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 6.4 -offset 1.6
-add_pdn_stripe -grid core -layer M9 -width 2.2 -pitch 6.4 -offset 1.6
+set m8_pitch 6.08
+set m9_width 2.6
+set m9_pitch 7.2
+set m9_offset 1.6
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $m8_pitch -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the
 # rule deck's cut spacing, so their cut pitches are given.
@@ -48,8 +55,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # banks
 # Each bank's supply pins are its M6 straps, joined to the M7 straps above.
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells btb_bank -halo 0
+# The top routes no signal on M7 over a bank, so the M7 straps there stand
+# twice as dense as in the band, VDD and VSS 1.35 um apart, which halves
+# the resistance from M8 down to the bank's pins.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells btb_bank -halo 0 -starts_with GROUND
+add_pdn_stripe -grid banks -layer M7 -width 0.608 -pitch 2.7 -offset 1.75
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch 0.078
 
 # region SRAMs
 # Their supply pins are M4 bars. The core grid would pass only one M5 strap
@@ -82,8 +94,8 @@ set columns [expr {2 * int(($die_width - $pad_width + $bump_pitch / 2) / $bump_p
 set rows [expr {int(($die_height - $pad_width) / $bump_pitch) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch / 2) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
-set strap_x(VDD) 1.6
-set strap_x(VSS) 4.8
+set strap_x(VDD) $m9_offset
+set strap_x(VSS) [expr {$m9_offset + $m9_pitch / 2}]
 set volts(VDD) 0.63
 set volts(VSS) 0.0
 set points [open $build/reports/bump_sites.txt w]
@@ -97,7 +109,7 @@ for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set y [expr {$first_y + $row * $bump_pitch}]
         puts $sources($net) [format "%.3f, %.3f, %.1f, %.2f" $x $y $pad_width $volts($net)]
-        for {set strap $strap_x($net)} {$strap < $die_width} {set strap [expr {$strap + 6.4}]} {
+        for {set strap $strap_x($net)} {$strap < $die_width} {set strap [expr {$strap + $m9_pitch}]} {
             if {abs($strap - $x) > $pad_width / 2} {
                 continue
             }

@@ -77,6 +77,27 @@ foreach index {0 1 2 3} {
     puts [format "clock gate: %s for u_bank%d, %.1f um from the pin" [$gate getName] $index [expr {double($distance) / $dbu}]]
 }
 
+# early term registers
+# Each bank gate's early term is a register of its own, fixed beside the
+# gate, so that its path to the gate's enable is short and its long wire
+# from the fe_ready and fe_redirect_valid pins ends at a register on the
+# balanced tree.
+dict for {index name} $bank_gates {
+    set gate [$block findInst $name]
+    set register ""
+    foreach inst [$block getInsts] {
+        if {[string match "u_xbar.ready_gate\\\[$index\\\]*" [string map {\\ {}} [$inst getName]]]} {
+            set register $inst
+        }
+    }
+    if {$register eq ""} {
+        error "no early term register for u_bank$index"
+    }
+    set box [$gate getBBox]
+    set distance [fix_near $block $register [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    puts [format "early term: %s beside %s, %.1f um from it" [$register getName] $name [expr {double($distance) / $dbu}]]
+}
+
 # core reset register
 # rst_n enters at the west edge, and the register that samples it also drives
 # trn_ready at the east edge, within the 361 ps that the training budget
