@@ -2,8 +2,8 @@
 # The states testbench runs once as RTL and once a span at gate level, with
 # the top's netlist and all four bank copies, and each unit is measured from
 # those dumps as checks-power measures it. The top's netlist, layout and RTL
-# are variables, so that the ECO's top is measured the same way beside the
-# released banks.
+# are variables, so that the top of a fix in metal can be measured the same
+# way beside the released banks.
 gate_states := build/checks/gate_states
 gate_states_bench := tests/cases/bank_gate_states_tb.sv
 gate_states_spans := reset_wait full predictor_off zbt_off idle
@@ -11,16 +11,13 @@ gate_states_units := top $(power_copies)
 gate_states_models := build/checks/models/cells.v $(macro_models)
 GATE_STATES_FLAGS ?=
 
-RELEASED_TOP_LAYOUT ?= build/meander_btb/finish.odb
+TOP_LAYOUT ?= build/meander_btb/finish.odb
 BANK_LAYOUT ?= build/btb_bank/finish.odb
-ECO_RTL ?= build/eco/rtl
-ECO_TOP_NETLIST ?= build/meander_btb_eco/final.v
-ECO_TOP_LAYOUT ?= $(dir $(ECO_TOP_NETLIST))final.def
 gate_states_bank_lef := build/btb_bank/abstract/btb_bank.lef
 
 # A gate-level run keeps about 1.3 cores busy, so make -j3 keeps these rules
 # within four. The router's sessions take one thread each.
-gate-states-released gate-states-eco gate-states-compare check-bad-gate-states: THREADS = 1
+gate-states gate-states-top check-bad-gate-states: THREADS = 1
 
 # The layouts and netlists under test are read where they stand, never
 # rebuilt from here. A stamp of their content starts the runs again when
@@ -33,11 +30,8 @@ gate_states_stamp = mkdir -p $(dir $(1)) && \
 $(gate_states)/banks/layout.sum: FORCE
 	@$(call gate_states_stamp,$@,$(BANK_LAYOUT))
 
-$(gate_states)/released/layout.sum: FORCE
-	@$(call gate_states_stamp,$@,$(RELEASED_TOP_LAYOUT))
-
-$(gate_states)/eco/top.sum: FORCE
-	@$(call gate_states_stamp,$@,$(ECO_TOP_NETLIST) $(ECO_TOP_LAYOUT))
+$(gate_states)/top/layout.sum: FORCE
+	@$(call gate_states_stamp,$@,$(TOP_LAYOUT))
 
 # netlists written from the layouts that the power sessions read
 $(gate_states)/banks/btb_bank.v: $(gate_states)/banks/layout.sum
@@ -45,18 +39,10 @@ $(gate_states)/banks/btb_bank.v: $(gate_states)/banks/layout.sum
 	LEVEL=btb_bank DESIGN=$(BANK_LAYOUT) NETLIST=$@ $(PNR) checks/write_netlist.tcl > $(gate_states)/banks/netlist.log 2>&1 \
 		|| { tail -n 20 $(gate_states)/banks/netlist.log; exit 1; }
 
-$(gate_states)/released/netlist/meander_btb.v: $(gate_states)/released/layout.sum
+$(gate_states)/top/netlist/meander_btb.v: $(gate_states)/top/layout.sum
 	$(call need,PNR)mkdir -p $(dir $@)
-	LEVEL=meander_btb DESIGN=$(RELEASED_TOP_LAYOUT) NETLIST=$@ $(PNR) checks/write_netlist.tcl \
-		> $(gate_states)/released/netlist/netlist.log 2>&1 || { tail -n 20 $(gate_states)/released/netlist/netlist.log; exit 1; }
-
-# The ECO is made in metal on release 1.2's layout, so its top keeps every
-# spare cell of the released top. A top without them is an older ECO.
-$(gate_states)/eco/netlist/origin.log: $(gate_states)/eco/top.sum $(gate_states)/released/netlist/meander_btb.v \
-		checks/gate_states_table.py
-	mkdir -p $(dir $@)
-	python3 checks/gate_states_table.py origin $(gate_states)/released/netlist/meander_btb.v $(ECO_TOP_NETLIST) > $@ \
-		|| { cat $@; rm -f $@; exit 1; }
+	LEVEL=meander_btb DESIGN=$(TOP_LAYOUT) NETLIST=$@ $(PNR) checks/write_netlist.tcl \
+		> $(gate_states)/top/netlist/netlist.log 2>&1 || { tail -n 20 $(gate_states)/top/netlist/netlist.log; exit 1; }
 
 # the RTL run, which also gives the cycles of every span
 # $(call gate_states_rtl,LOG,SOURCES,STOPPED)
@@ -121,28 +107,19 @@ gate-states-$(1): $(gate_states)/$(1)/states.csv
 .PHONY: gate-states-$(1)
 endef
 
-gate_states_stopped_released := idle
-$(eval $(call gate_states_rules,released,$(gate_states)/released/netlist/meander_btb.v,$(RELEASED_TOP_LAYOUT),\
-	$(top_sources),release 1.2,$(gate_states)/released/netlist/meander_btb.v))
+# The banks stand still also while fetch is ready and no lookup is sent.
+gate_states_stopped_top := reset_wait,predictor_off,idle
+$(eval $(call gate_states_rules,top,$(gate_states)/top/netlist/meander_btb.v,$(TOP_LAYOUT),\
+	$(top_sources),meander_btb,$(gate_states)/top/netlist/meander_btb.v))
 
-# The ECO's top stops the banks also while fetch is ready and no lookup is
-# sent.
-gate_states_stopped_eco := reset_wait,predictor_off,idle
-$(eval $(call gate_states_rules,eco,$(ECO_TOP_NETLIST),$(ECO_TOP_LAYOUT),\
-	$(patsubst rtl/%,$(ECO_RTL)/%,$(top_sources)),ECO top,\
-	$(gate_states)/eco/top.sum $(gate_states)/eco/netlist/origin.log))
-
-gate-states-compare: $(gate_states)/released/states.csv $(gate_states)/eco/states.csv
-	@python3 checks/gate_states_table.py compare $^
-
-.PHONY: gate-states-compare
+gate-states: gate-states-top
+.PHONY: gate-states
 
 # bad inputs
 # The RTL with lookups sent while the predictor is disabled, and with the
 # gate of every bank held open, must each fail the states testbench on
 # the expectation that it breaks. The table must refuse a dump run whose
 # span is not the RTL run's, and a set of power logs without one bank copy.
-# The ECO's top must refuse a netlist without the released top's spares.
 gate_states_bad := $(gate_states)/bad
 gate_states_table_case := tests/cases/gate_states_table
 
@@ -150,7 +127,8 @@ gate_states_table_case := tests/cases/gate_states_table
 gate_states_bad_rtl = mkdir -p $(gate_states_bad)/$(1) && sed -f $(2) rtl/btb_xbar.sv > $(gate_states_bad)/$(1)/btb_xbar.sv && \
 	if cmp -s rtl/btb_xbar.sv $(gate_states_bad)/$(1)/btb_xbar.sv; then echo "$(2) changes nothing"; exit 1; fi; \
 	if ( $(call gate_states_rtl,$(gate_states_bad)/$(1)/rtl.log,\
-		$(patsubst rtl/btb_xbar.sv,$(gate_states_bad)/$(1)/btb_xbar.sv,$(top_sources)),idle) ) > $(gate_states_bad)/$(1)/check.log 2>&1; \
+		$(patsubst rtl/btb_xbar.sv,$(gate_states_bad)/$(1)/btb_xbar.sv,$(top_sources)),$(gate_states_stopped_top)) ) \
+		> $(gate_states_bad)/$(1)/check.log 2>&1; \
 	then echo "the states testbench passed $(2)"; exit 1; fi; \
 	grep -q '^STATES FAIL' $(gate_states_bad)/$(1)/rtl.log || { tail -n 20 $(gate_states_bad)/$(1)/rtl.log; exit 1; }; \
 	for item in $(3); do grep -Eq "^ERROR [0-9.]+ ns: $$item" $(gate_states_bad)/$(1)/rtl.log \
@@ -169,7 +147,7 @@ gate_states_table_logs = --rtl $(gate_states_table_case)/rtl.log --gates $(gate_
 	$(foreach span,$(gate_states_spans),--dump $(span)=$(gate_states_table_case)/$(or $(1),idle).log)
 gate_states_table_power = $(foreach unit,$(filter-out $(1),$(gate_states_units)),--power $(unit)=$(gate_states_table_case)/power_$(unit).log)
 
-check-bad-gate-states: $(top_sources) $(gate_states_models) $(gate_states_bench) $(gate_states)/released/netlist/meander_btb.v
+check-bad-gate-states: $(top_sources) $(gate_states_models) $(gate_states_bench)
 	@$(call gate_states_bad_rtl,predictor_lookup,tests/cases/gate_states_predictor_lookup.sed,'predictor_off: lookups in 300 ')
 	@$(call gate_states_bad_rtl,gate_open,tests/cases/gate_states_gate_open.sed,\
 		'idle: bank 0 clocked 300 times where it must stand still' 'idle: bank 3 clocked 300 times where it must stand still')
@@ -179,9 +157,5 @@ check-bad-gate-states: $(top_sources) $(gate_states_models) $(gate_states_bench)
 	@$(call gate_states_bad_table,missing_copy,no measurement of u_bank2,\
 		table --title "power logs without u_bank2" $(call gate_states_table_logs) \
 		$(call gate_states_table_power,u_bank2) --csv $(gate_states_bad)/missing_copy.csv)
-	@mkdir -p $(gate_states_bad) && sed -f tests/cases/gate_states_no_spares.sed $(gate_states)/released/netlist/meander_btb.v \
-		> $(gate_states_bad)/no_spares.v
-	@$(call gate_states_bad_table,no_spares,the ECO top,\
-		origin $(gate_states)/released/netlist/meander_btb.v $(gate_states_bad)/no_spares.v)
 
 .PHONY: check-bad-gate-states

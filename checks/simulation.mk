@@ -120,9 +120,68 @@ check-bad-reset-x: $(bad)/reset/meander_btb.v $(bad)/reset/btb_bank.v $(simulati
 	$(call expect_simulation_failure,reset x on the bank,$(bad)/reset/btb_bank.check.log,'trn_done ')
 
 # assertions in the RTL
-# Each fault is planted by hand in a copy of the RTL and must fail the bench
-# run that reaches it with its own assertion and no other, while the RTL as
-# it stands passes the same run. No run of the sign-off bench makes a
+# The sign-off bench runs without assertions, so only these runs judge the
+# assertions of the RTL. Every test of the locked bench must end BENCH PASS
+# with no assertion message. The states testbench must then find every bank
+# stopped after reset before the first redirect, with the predictor off, in
+# idle and after a front-end redirect in the one ready cycle of a stall, and
+# clocked in every other state.
+assertion_folder := $(simulation)/assertions
+assertion_tests := $(shell python3 -c 'import json, sys; print(" ".join(a.split("=", 1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] if a.startswith("+test=")))' designs/meander_btb.json)
+assertion_inputs := $(top_sources) $(bench_sources) $(macro_models) build/checks/models/cells.v
+states_bench := tests/cases/bank_gate_states_tb.sv
+states_stopped := reset_wait,predictor_off,idle,redirect_stall
+
+# the RTL's assertions by their messages, and a message of any assertion
+assertion_names := l1_clock flush_valid flush_edge bank_gate bank_lookup
+assertion_text_l1_clock := first-level row clock of set [0-9]+ way [0-9]+ rose with its write enable low
+assertion_text_flush_valid := first-level valid bit set after a flush
+assertion_text_flush_edge := flush edge F outside its bound against the FLUSH write
+assertion_text_bank_gate := bank [0-3] clock rose with no reason to open its gate
+assertion_text_bank_lookup := bank [0-3] clock did not rise for the lookup sent to it
+assertion_message := ^ERROR: [^ ]+\.sv:[0-9]+:
+
+# $(call bench_run,RTL,PLUSARGS,LOG)
+bench_run = $(SIM_RTL) meander_btb_tb $(1) $(bench_sources) $(macro_models) build/checks/models/cells.v \
+	$(2) +period_ns=0.851 > $(3) 2>&1
+
+# $(call bench_pass,RTL,PLUSARGS,LOG): the run ends with BENCH PASS and no assertion message
+bench_pass = $(call bench_run,$(1),$(2),$(3)) && tail -n 1 $(3) | grep -q '^BENCH PASS' && ! grep -Eq '$(assertion_message)' $(3)
+
+# $(call states_run,RTL,LOG)
+states_run = $(SIM_RTL) bank_gate_states_tb $(1) $(macro_models) build/checks/models/cells.v $(states_bench) \
+	+stopped=$(states_stopped) +redirect_stall > $(2) 2>&1
+
+# $(call states_pass,RTL,LOG): the run ends with STATES PASS and no assertion message
+states_pass = $(call states_run,$(1),$(2)) && tail -n 1 $(2) | grep -q '^STATES PASS' && ! grep -Eq '$(assertion_message)' $(2)
+
+# bank clock edges of each state, from the testbench's own lines
+states_table = awk '$$1 == "EDGES" { edges[$$2] = edges[$$2] " " $$4 } \
+	$$1 == "STATE" { order[++count] = $$2; cycles[$$2] = $$8 } \
+	END { for (i = 1; i <= count; i++) printf "  %-14s %4d cycles, bank edges%s\n", order[i], cycles[order[i]], edges[order[i]] }' $(1)
+
+assertions: $(assertion_inputs) $(states_bench)
+	@$(call need,SIM_RTL)mkdir -p $(assertion_folder)/bench && passed=0; total=0; start=$$(date +%s); \
+	test -n "$(assertion_tests)" || { echo "FAIL no bench tests in designs/meander_btb.json"; exit 1; }; \
+	for test in $(assertion_tests); do \
+		log=$(assertion_folder)/bench/$$test.log; total=$$((total + 1)); \
+		if $(call bench_pass,$(top_sources),+test=$$test,$$log); \
+		then passed=$$((passed + 1)); echo "PASS $$test"; \
+		else echo "FAIL $$test, see $$log"; grep -E -m 4 "^ERROR" $$log; tail -n 1 $$log; fi; \
+	done; \
+	echo "$$passed of $$total bench tests pass on rtl/ with no assertion message"; \
+	log=$(assertion_folder)/states.log; \
+	if $(call states_pass,$(top_sources),$$log); \
+	then echo "PASS states testbench, banks stopped in $(states_stopped)"; states=0; \
+	else echo "FAIL states testbench, see $$log"; grep -E -m 8 "^ERROR|^STATES" $$log; states=1; fi; \
+	$(call states_table,$$log); \
+	echo "assertions: $$(( $$(date +%s) - start )) s"; \
+	test $$passed -eq $$total && test $$states -eq 0
+
+# bad inputs
+# Each fault is planted by hand in a copy of the RTL and must fail the run
+# that reaches it with its own assertion and no other, while the RTL as it
+# stands passes the same run. No run of the sign-off bench makes a
 # first-level write in the cycle of a flush, so that fault runs the flush
 # test with seed 3, whose draws make one in this simulator. The bank gate
 # fault opens bank 2 for a training to bank 3 at the head of the queue.
@@ -131,37 +190,32 @@ assertion_run_assert_l1_clock_bad := +test=workload
 assertion_run_assert_flush_valid_bad := +test=flush +seed=3
 assertion_run_assert_flush_edge_bad := +test=sets
 assertion_run_assert_bank_gate_bad := +test=training
-assertion_text_assert_l1_clock_bad := first-level row clock of set [0-9]+ way [0-9]+ rose with its write enable low
-assertion_text_assert_flush_valid_bad := first-level valid bit set after a flush
-assertion_text_assert_flush_edge_bad := flush edge F outside its bound against the FLUSH write
-assertion_text_assert_bank_gate_bad := bank [0-3] clock rose with no reason to open its gate
+assertion_of_assert_l1_clock_bad := l1_clock
+assertion_of_assert_flush_valid_bad := flush_valid
+assertion_of_assert_flush_edge_bad := flush_edge
+assertion_of_assert_bank_gate_bad := bank_gate
 
-assertions := $(simulation)/assertions
-assertion_inputs := $(top_sources) $(bench_sources) $(macro_models) build/checks/models/cells.v
+# $(call no_assertion,NAMES,LOG)
+no_assertion = $(foreach name,$(1),! grep -Eq "$(assertion_text_$(name))" $(2) &&) true
 
-# $(call bench_run,RTL,PLUSARGS,LOG)
-bench_run = $(SIM_RTL) meander_btb_tb $(1) $(bench_sources) $(macro_models) build/checks/models/cells.v \
-	$(2) +period_ns=0.851 > $(3) 2>&1
-
-# $(call no_assertion,CASES,LOG)
-no_assertion = $(foreach case,$(1),! grep -Eq "$(assertion_text_$(case))" $(2) &&) true
+# $(call fault_copy,CASE,FOLDER)
+fault_copy = rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/rtl && \
+	patch -s -p1 --fuzz=0 -d $(2) < tests/cases/$(1).patch || { echo "tests/cases/$(1).patch does not apply to rtl/"; exit 1; }
 
 # $(call expect_assertion,CASE)
-expect_assertion = folder=$(assertions)/$(1); run="$(assertion_run_$(1))"; \
-	rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
-	patch -s -p1 -d $$folder < tests/cases/$(1).patch || { echo "tests/cases/$(1).patch does not apply to rtl/"; exit 1; }; \
-	$(call bench_run,$(top_sources),$$run,$$folder/as_is.log) \
-		&& tail -n 1 $$folder/as_is.log | grep -q '^BENCH PASS' && $(call no_assertion,$(assertion_cases),$$folder/as_is.log) \
+expect_assertion = folder=$(assertion_folder)/bad/$(1); run="$(assertion_run_$(1))"; \
+	$(call fault_copy,$(1),$$folder); \
+	$(call bench_pass,$(top_sources),$$run,$$folder/as_is.log) \
 		|| { tail -n 20 $$folder/as_is.log; echo "the RTL as it stands does not pass $$run"; exit 1; }; \
-	if $(call bench_run,$(patsubst rtl/%,$$folder/rtl/%,$(top_sources)),$$run,$$folder/fault.log); \
+	if $(call bench_pass,$(patsubst rtl/%,$$folder/rtl/%,$(top_sources)),$$run,$$folder/fault.log); \
 	then echo "$(1) passes $$run"; exit 1; fi; \
-	grep -Eq "$(assertion_text_$(1))" $$folder/fault.log \
+	grep -Eq "$(assertion_text_$(assertion_of_$(1)))" $$folder/fault.log \
 		|| { tail -n 20 $$folder/fault.log; echo "$(1) does not fail $$run with its assertion"; exit 1; }; \
-	$(call no_assertion,$(filter-out $(1),$(assertion_cases)),$$folder/fault.log) \
+	$(call no_assertion,$(filter-out $(assertion_of_$(1)),$(assertion_names)),$$folder/fault.log) \
 		|| { echo "$(1) also fails another assertion in $$run"; exit 1; }; \
 	bench=$$(grep -q '^BENCH PASS' $$folder/fault.log && echo "pass" || echo "fail"); \
 	echo "$(1) fails $$run with its assertion, and the bench's own checks $$bench:"; \
-	grep -Em 1 "$(assertion_text_$(1))" $$folder/fault.log
+	grep -Em 1 "$(assertion_text_$(assertion_of_$(1)))" $$folder/fault.log
 
 check-bad-assertions: $(foreach case,$(assertion_cases),tests/cases/$(case).patch) $(assertion_inputs)
 	@$(call need,SIM_RTL)$(call expect_assertion,assert_l1_clock_bad)
@@ -169,5 +223,56 @@ check-bad-assertions: $(foreach case,$(assertion_cases),tests/cases/$(case).patc
 	@$(call expect_assertion,assert_flush_edge_bad)
 	@$(call expect_assertion,assert_bank_gate_bad)
 
+# The bank gate faults go into the states run with the redirect in a
+# stall. The first restores release 1.2's early term, the pin register of
+# fe_ready alone, and must fail with the gate assertion after reset before
+# the first redirect, with the predictor off and after the redirect in the
+# stall, where release 1.2 opened every gate with no lookup. The patched
+# copy is release 1.2's RTL with the gate assertions of rtl/, so the check
+# needs no history of the repository. The second drops the predictor bit
+# from the early term and must fail with the gate assertion with the
+# predictor off. The sign-off bench cannot see that fault, since it shows no
+# bank clock. The third qualifies the early term by the table bit of CTRL
+# as well and must fail with the lookup assertion while the table alone is
+# off. Each must leave the other assertion silent, and rtl/ as it stands
+# passes the same run.
+gate_assertion_cases := assert_bank_gate_released assert_bank_gate_predictor assert_bank_lookup_clock_bad
+assertion_of_assert_bank_gate_released := bank_gate
+assertion_of_assert_bank_gate_predictor := bank_gate
+assertion_of_assert_bank_lookup_clock_bad := bank_lookup
+assertion_states_assert_bank_gate_released := reset_wait predictor_off redirect_stall
+assertion_states_assert_bank_gate_predictor := predictor_off
+assertion_states_assert_bank_lookup_clock_bad := zbt_off
+
+# The log is in simulation order and each state's line is printed at the
+# end of its span, so a message belongs to the next state line after it.
+# $(call messages_by_state,TEXT,LOG)
+messages_by_state = awk '/$(1)/ { count++ } $$1 == "STATE" { print $$2, count + 0; count = 0 }' $(2)
+
+# $(call expect_gate_assertion,CASE)
+expect_gate_assertion = folder=$(assertion_folder)/bad/$(1); text="$(assertion_text_$(assertion_of_$(1)))"; \
+	$(call fault_copy,$(1),$$folder); \
+	if $(call states_pass,$(patsubst rtl/%,$$folder/rtl/%,$(top_sources)),$$folder/states.log); \
+	then echo "$(1) passes the states run"; exit 1; fi; \
+	grep -Eq "$$text" $$folder/states.log \
+		|| { grep -E -m 8 "^ERROR|^STATES" $$folder/states.log; echo "$(1) does not fail the states run with its assertion"; exit 1; }; \
+	$(call no_assertion,$(filter-out $(assertion_of_$(1)),$(assertion_names)),$$folder/states.log) \
+		|| { echo "$(1) also fails another assertion in the states run"; exit 1; }; \
+	for state in $(assertion_states_$(1)); do \
+		$(call messages_by_state,$(assertion_text_$(assertion_of_$(1))),$$folder/states.log) | grep -q "^$$state [1-9]" \
+			|| { echo "$(1) does not fail its assertion in state $$state"; exit 1; }; \
+	done; \
+	echo "$(1) fails the states run with its assertion as it must, messages by the state line after them:"; \
+	$(call messages_by_state,$(assertion_text_$(assertion_of_$(1))),$$folder/states.log) | sed 's/^/  /'; \
+	grep -Em 1 "$$text" $$folder/states.log
+
+check-bad-gate-assertions: $(assertion_inputs) $(states_bench) $(foreach case,$(gate_assertion_cases),tests/cases/$(case).patch)
+	@$(call need,SIM_RTL)mkdir -p $(assertion_folder)/bad && \
+	$(call states_pass,$(top_sources),$(assertion_folder)/bad/as_is.log) \
+		|| { grep -E -m 8 "^ERROR|^STATES" $(assertion_folder)/bad/as_is.log; echo "the RTL as it stands does not pass the states run"; exit 1; }
+	@$(call expect_gate_assertion,assert_bank_gate_released)
+	@$(call expect_gate_assertion,assert_bank_gate_predictor)
+	@$(call expect_gate_assertion,assert_bank_lookup_clock_bad)
+
 .PHONY: btb_bank-scan-shift meander_btb-scan-shift scan-shift btb_bank-reset-x meander_btb-reset-x reset-x meander_btb-reset-x-rtl \
-	check-bad-scan-shift check-bad-reset-x check-bad-assertions
+	check-bad-scan-shift check-bad-reset-x assertions check-bad-assertions check-bad-gate-assertions

@@ -62,33 +62,3 @@ check-bad-spares: $(spare_bad)/open_input.def $(spare_bad)/group_removed.def $(s
 	expect $(spare_bad)/settings_stray.tcl $(SPARE_DEF_btb_bank) $(spare_bad)/settings_stray.tcl settings
 
 .PHONY: check-bad-spares
-
-# spares of the top after a fix in metal
-# The fix connects the spares of its list. Its hand-off table, written from
-# its final DEF without them by the fix's own rules, is the plan for the
-# others, and the check holds the used ones to the released table and to
-# the list. The settings are the released top's, whose spares these are.
-SPARE_USED ?= eco/used_spares.csv
-SPARE_DEF_meander_btb_eco ?= build/meander_btb_eco/final.def
-SPARE_TABLE_meander_btb_eco ?= build/handoff/meander_btb_eco/meander_btb.spares.csv
-SPARE_ECO_LOG ?= build/checks/meander_btb_eco/spares_final.log
-spare_eco_flags = --used $(SPARE_USED) --released $(SPARE_TABLE_meander_btb)
-
-meander_btb_eco-check-spares: $(SPARE_DEF_meander_btb_eco) $(SPARE_TABLE_meander_btb_eco) $(SPARE_USED)
-	@$(call spare_check,meander_btb,$<,$(SPARE_TABLE_meander_btb_eco),$(SPARE_ECO_LOG),,$(spare_eco_flags)); \
-		status=$$?; cat $(SPARE_ECO_LOG); exit $$status
-
-# bad input, made from the fix's DEF: the first used spare with one input
-# left on its group's tie net
-SPARE_ECO_BAD ?= build/checks/tests/spares_eco
-
-$(SPARE_ECO_BAD)/used_tied.def: $(SPARE_DEF_meander_btb_eco) $(SPARE_USED) tests/cases/spares_eco_used_tied.awk
-	mkdir -p $(dir $@)
-	awk -f tests/cases/spares_eco_used_tied.awk $(SPARE_USED) $< $< > $@
-
-check-bad-eco-spares: $(SPARE_ECO_BAD)/used_tied.def $(SPARE_TABLE_meander_btb_eco) $(SPARE_USED)
-	@$(call spare_expect,$(call spare_check,meander_btb,$$def,$(SPARE_TABLE_meander_btb_eco),$$log,$$settings,\
-		$(spare_eco_flags))); \
-	expect $< $< flow/levels/meander_btb.tcl used unloaded
-
-.PHONY: meander_btb_eco-check-spares check-bad-eco-spares

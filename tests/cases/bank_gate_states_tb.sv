@@ -370,6 +370,8 @@ module bank_gate_states_tb;
   logic [31:0] status;
   int          polls;
   int          count;
+  realtime     start_ns;
+  int          start_edges [4];
 
   initial begin
     if (!$value$plusargs("span_cycles=%d", span_cycles))
@@ -463,11 +465,13 @@ module bank_gate_states_tb;
     measure("idle", 1'b0, 1'b0);
 
     // With +redirect_stall, a front-end redirect comes in the one cycle of
-    // a stall in which fetch is ready, so no lookup is sent. A dump run
-    // leaves it out, since its dump ends with its span.
+    // a stall in which fetch is ready, so no lookup is sent. The span is
+    // printed as a state of its own. A dump run leaves it out, since its
+    // dump ends with its span.
     if ($test$plusargs("redirect_stall") && dump_state == "") begin
-      count = edges[0] + edges[1] + edges[2] + edges[3];
       @(negedge clk);
+      start_ns = $realtime;
+      start_edges = edges;
       fe_ready = 1'b1;
       fe_redirect_valid = 1'b1;
       fe_redirect_pc = FIRST_START[47:2];
@@ -475,9 +479,13 @@ module bank_gate_states_tb;
       fe_ready = 1'b0;
       fe_redirect_valid = 1'b0;
       cycles(settle_cycles);
-      $display("EDGES redirect_stall banks %0d", edges[0] + edges[1] + edges[2] + edges[3] - count);
-      if (is_stopped("redirect_stall") && edges[0] + edges[1] + edges[2] + edges[3] != count)
-        fail($sformatf("redirect_stall: %0d bank edges with no lookup sent", edges[0] + edges[1] + edges[2] + edges[3] - count));
+      $display("STATE redirect_stall start_ns %0.3f end_ns %0.3f cycles %0d", start_ns, $realtime, settle_cycles + 1);
+      for (int b = 0; b < 4; b++) begin
+        count = edges[b] - start_edges[b];
+        $display("EDGES redirect_stall bank%0d %0d", b, count);
+        if (is_stopped("redirect_stall") && count != 0)
+          fail($sformatf("redirect_stall: bank %0d clocked %0d times with no lookup sent", b, count));
+      end
     end
     verdict(1'b1);
   end
