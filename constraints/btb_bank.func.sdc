@@ -39,12 +39,9 @@ set_input_delay {*}$outside -max $top_share $inputs
 set_output_delay {*}$outside -max $top_share [all_outputs]
 
 # The scan inputs are static in this mode, since the test controller holds
-# them while scan_en is 0. At 851 ps they keep the top's share of release
-# 1.2; at a shorter period they take a token budget of 100 ps, as the top's
-# scan inputs do.
-if {$core_period < 851} {
-    set_input_delay {*}$outside -max 100 [get_ports scan_in*]
-}
+# them while scan_en is 0. The 1.25 GHz grade's limits give them a token
+# budget of 100 ps, but the mission's grade keeps them in the top's share,
+# so they stay there at both periods and one layout meets both grades.
 
 # least delays of the top
 # Each group's minimum is the least delay that the top gave it in flat

@@ -395,3 +395,64 @@ spare flip-flop hung on a leaf behind a gate that a stall shuts would lose
 its clock; the fix uses no flip-flop. The fix cannot change the idle ratio,
 since the bank clocks already stop when ``fe_ready`` is low at idle, so its
 gain is measured in the states that it targets.
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (a 1.25 GHz grade at 800 ps on new base layers,
+the same layouts judged at 851 ps) was reviewed before its work began, by
+reading the requirements, the architecture's section on the faster grade
+and what it relies on, the grade's limits and the project at release
+1.2.1: its specification, budgets, timing classes, release note and
+sign-off configurations. The review looked for failures in ordinary
+operation, at limits and at mode changes, and against the budgets. Its two
+faults were checked against the sign-off command's notes on levels and the
+project's budget figures, and the plan carries their fixes. The grade's
+limits were found correct as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-31
+     - On one build, the sign-off command counts each bank copy at the
+       top with the power of the bank run under ``build/signoff``, which
+       is the 851 ps run unless the top's macro names another report, and
+       takes that run's verdict for its levels check. At 1.25 GHz a bank
+       draws about 49.2 mW (3.94 mW of cells, 19.68 mW of SRAM Liberty
+       power and eight SRAM adders of 3.2 mW) against 46.2 mW, so the
+       top's drop would be about 1.99% while the check counted 1.88%, and
+       a drop up to about 2.1% would pass.
+     - high
+     - The grade's top configuration names the grade's bank report for
+       its bank macro, and each grade's design description gives its
+       bench and power runs its own period. The top's grid is denser from
+       the first layout, and the drop is given at both clocks.
+     - the grade's top sign-off reading the grade's bank report (its
+       log), and its IR figure at 1.25 GHz beside the 851 ps one
+   * - DR-32
+     - Budgets scaled from the 70% rule give the bank 240 ps at 800 ps
+       where it has 255 ps at 851 ps: release 1.2's bank then fails its
+       training input (``trn_target_lo`` to its port register, +14.8 to
+       -0.2 ps) and its static ``scan_in`` in mode ``func`` (+11.4 to
+       -3.6 ps), while the top's worst response share is 527 of its
+       560 ps.
+     - medium
+     - The 800 ps budgets come from the measured shares: the bank keeps
+       255 ps, the top takes the rest, and the bank's scan inputs get a
+       token budget in ``func`` as the top's do. The 851 ps budgets stay.
+     - the bank's sign-off at 800 ps, the partition budget check at both
+       periods
+
+Also raised and carried into the plan: the idle ratio at 1.175 GHz leaves
+room for about 2.4 mW more leakage at SS, about what 32% SLVT adds, so the
+idle limit bounds SLVT before the share limit does. The early term
+register of the bank gates takes ``fe_ready`` and ``fe_redirect_valid``
+in one cycle, about 245 um from the pins to bank 1's gate, which closes
+only when that register is clocked from the balanced tree and not from
+the gates' early branch.

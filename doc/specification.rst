@@ -20,7 +20,8 @@ Targets
 =============================  ==============================================
 Item                           Target
 =============================  ==============================================
-core clock ``clk``             851 ps (1.175 GHz)
+core clock ``clk``             851 ps (1.175 GHz), and 800 ps (1.25 GHz) for
+                               the faster grade on the same layouts
 AHB clock ``ahb_clk``          1.25 ns (800 MHz), asynchronous to ``clk``
 scan shift                     10 ns (100 MHz) on both clocks
 corners                        setup and hold at SS, 0.63 V, 100 C, hold
@@ -36,6 +37,7 @@ idle power                     standard cells at most 15% of full load
 partition utilization          62%
 channels between partitions    at most 12 um
 static IR drop                 at most 3% a rail, with 3 mW for each SRAM
+                               (3.2 mW at 1.25 GHz)
 metal layers                   banks M1 to M6, top M1 to M7, M8 and M9 for
                                power only
 =============================  ==============================================
@@ -379,7 +381,8 @@ Clocks
 =============  ===========  ========  ==========================================
 Clock          Port         Period    Use
 =============  ===========  ========  ==========================================
-``clk``        ``clk``      851 ps    core domain, every bank register
+``clk``        ``clk``      851 ps    core domain, every bank register; 800 ps
+                                       in the 1.25 GHz grade
 ``ahb_clk``    ``ahb_clk``  1.25 ns   AHB slave, asynchronous to ``clk``
 shift          both         10 ns     scan shift in mode ``shift``
 =============  ===========  ========  ==========================================
@@ -618,9 +621,15 @@ Bank port budgets
 
 Every bank port but the clock has its register next to its pin (for
 ``scan_out``, the lockup latch), and each path between the top and a bank
-takes one cycle. The top's side gets about 70% of the cycle
-and the bank's side the rest, so 596 ps lie outside the bank and 255 ps
-inside it. The top's side holds its register, the fan-out or response
+takes one cycle. The bank's side keeps 255 ps at both grades and the
+top's side takes the rest of the cycle, 596 ps at 851 ps and 545 ps at
+800 ps. The shares are the measured ones, not a fixed part of the
+cycle: with 70% of 800 ps outside, release 1.2's bank missed its training
+input and its static scan input, while the top's worst response path used
+527 ps of its 560. The table gives the 851 ps delays;
+at 800 ps each functional group's delay is 545 ps, and the bank's scan
+inputs, which are static in mode ``func``, get a token budget of 100 ps
+there, as the top's do. The top's side holds its register, the fan-out or response
 selection and up to about 200 um of wire. The bank's side holds only the
 pin wire and its register. The delays count from the mean arrival of the
 clock at the bank's registers.
