@@ -172,3 +172,10 @@ set macro_clock_buffered 1
 # beyond the limit.
 set route_repair 1
 set route_setup_margin 5
+
+# At the routed stage each changed net is routed again, so the setup repair
+# there changes a few cells at a time. Left free, it resized 654 cells and
+# routed 2,151 nets again for four ends 4.5 ps short, and the new wires
+# left the first-level selection 21.6 ps short. The option stands with the
+# tool (tools/btb_bank_route_repair.tcl).
+source tools/btb_bank_route_repair.tcl

@@ -24,7 +24,10 @@ if {[info exists route_repair] && $route_repair} {
 
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-    repair_timing -setup -setup_margin $route_setup_margin
+    if {![info exists route_setup_options]} {
+        set route_setup_options {}
+    }
+    repair_timing -setup -setup_margin $route_setup_margin {*}$route_setup_options
     detailed_placement
     check_placement
 
