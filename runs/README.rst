@@ -96,6 +96,16 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 87    btb_bank     sign-off    +11.5      0           +13.3      0           0          6,105        ``release_121.rst``
 87    meander_btb  sign-off    +42.5      0           +4.3       0           0          3,414        ``release_121.rst``
 87    fixed top    sign-off    +32.6      0           +4.3       0           0          3,414        ``release_121.rst``
+88    btb_bank     route       +6.3       0           +14.0      0           0          9,100        ``grade_1250.rst``
+88    meander_btb  route       -0.4       -0.4        +5.5       0           0          n/a          ``grade_1250.rst``
+88    both         flat        +2.4       0           +4.5       n/a         n/a        n/a          ``grade_1250.rst``
+89    meander_btb  finish      -1.8       -2.0        +5.3       0           0          n/a          ``grade_1250.rst``
+90    btb_bank     finish      +5.3       0           +12.9      0           0          n/a          ``grade_1250.rst``
+90    meander_btb  finish      +13.3      0           +4.3       0           0          n/a          ``grade_1250.rst``
+90    both         flat        +6.6       0           +4.8       n/a         n/a        n/a          ``grade_1250.rst``
+91    btb_bank     finish      -21.6      -148.8      +12.3      0           0          n/a          ``grade_1250.rst``
+92    btb_bank     finish      +5.7       0           +12.3      0           0          n/a          ``grade_1250.rst``
+92    meander_btb  finish      +32.8      0           +4.0       0           0          n/a          ``grade_1250.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -244,3 +254,7 @@ folder: every level passes with the release bars, each figure within its
 bound of ``signoff.csv``. Its own checks had passed as far as they had run
 when the release was landed.
 
+Runs 88 to 92 are timed at 800 ps, the 1.25 GHz grade's period: the flow's
+own timing at the stage named, and in the flat rows the sign-off command's
+extraction read by ``make timing-classes``. Run 88 is release 1.2's RTL
+in a build of its own.
