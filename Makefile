@@ -97,8 +97,16 @@ handoff_layout = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).gds \
 	$(if $(handoff_layout_inputs_$(1)),$(HANDOFF)/$(1)/$(1)_alone.gds)
 handoff_spef = $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
 # A mode's SDC is one file, or one a corner where the corners chose
-# different reference registers; its list is written with it.
-handoff_sdc = $(foreach mode,func shift,$(or $(strip $(file <build/$(1)/handoff_sdc/$(mode).files)),$(HANDOFF)/$(1)/$(1).$(mode).sdc))
+# different reference registers; its list is written with it. Each grade
+# has its own, at its core period: the mission's grade keeps the level's
+# name, and the 1.25 GHz grade's takes the suffix of its configurations.
+handoff_grade_851 :=
+handoff_grade_800 := _1250
+$(foreach period,$(GRADE_PERIODS_PS),$(if $(filter undefined,$(origin handoff_grade_$(period))),\
+	$(error no hand-off SDC name for the grade of $(period) ps)))
+handoff_sdc_choices = build/$(1)/handoff_sdc/$(2)
+handoff_sdc = $(foreach period,$(GRADE_PERIODS_PS),$(foreach mode,func shift,\
+	$(or $(strip $(file <$(call handoff_sdc_choices,$(1),$(period))/$(mode).files)),$(HANDOFF)/$(1)/$(1)$(handoff_grade_$(period)).$(mode).sdc)))
 handoff_pins = $(HANDOFF)/$(1)/$(1).pins.csv
 handoff_spares = $(HANDOFF)/$(1)/$(1).spares.csv
 handoff_groups := views layout spef sdc pins spares
@@ -170,20 +178,25 @@ $(HANDOFF)/$(1)/$(1)_%.spef: build/signoff/$(1).parasitics/parasitics/%.spef
 # The hand-off SDC is plain: each reference register that the sign-off
 # command's SDC procedures would take is chosen in a timing session of one corner, as the sign-off
 # command times it, on the netlist and SPEF of its extraction, and written
-# out by name.
-$(foreach mode,func shift,$(foreach corner,$(CORNERS),
-build/$(1)/handoff_sdc/$(mode)_$(corner).pins: constraints/$(1).$(mode).sdc flow/stages/handoff_sdc.tcl \
+# out by name, for each grade at its own period.
+$(foreach period,$(GRADE_PERIODS_PS),$(foreach mode,func shift,$(foreach corner,$(CORNERS),
+$(call handoff_sdc_choices,$(1),$(period))/$(mode)_$(corner).pins: constraints/$(1).$(mode).sdc flow/stages/handoff_sdc.tcl \
 		build/signoff/$(1).parasitics/parasitics/$(corner).spef $(handoff_blocks_$(1)) $(handoff_block_lefs_$(1))
-	$$(call handoff_sdc_stage,$(1),MODE=$(mode) CORNER=$(corner) NETLIST=build/signoff/$(1).parasitics/layout/final.v \
+	$$(call handoff_sdc_stage,$(1),CLK_PERIOD_PS=$(period) CHOICES=$(call handoff_sdc_choices,$(1),$(period)) \
+		MODE=$(mode) CORNER=$(corner) NETLIST=build/signoff/$(1).parasitics/layout/final.v \
 		SIGNOFF_LIBERTY=build/signoff/$(1).parasitics/liberty SPEF=build/signoff/$(1).parasitics/parasitics/$(corner).spef \
-		$(handoff_block_views_$(1)),_$(mode)_$(corner)))
+		$(handoff_block_views_$(1)),_$(period)_$(mode)_$(corner)))
 
-build/$(1)/handoff_sdc/$(mode).files: $(foreach corner,$(CORNERS),build/$(1)/handoff_sdc/$(mode)_$(corner).pins)
-	$$(call handoff_sdc_stage,$(1),MODE=$(mode) OUTPUT=$(HANDOFF)/$(1) GENERATOR="make $(1)-handoff-sdc",_$(mode))
-	@grep -h '^handoff sdc\|^  ' build/$(1)/logs/handoff_sdc_$(mode).log
+$(call handoff_sdc_choices,$(1),$(period))/$(mode).files: \
+		$(foreach corner,$(CORNERS),$(call handoff_sdc_choices,$(1),$(period))/$(mode)_$(corner).pins)
+	$$(call handoff_sdc_stage,$(1),CLK_PERIOD_PS=$(period) CHOICES=$(call handoff_sdc_choices,$(1),$(period)) \
+		HANDOFF_NAME=$(1)$(handoff_grade_$(period)) MODE=$(mode) OUTPUT=$(HANDOFF)/$(1) \
+		GENERATOR="make $(1)-handoff-sdc",_$(period)_$(mode))
+	@grep -h '^handoff sdc\|^  ' build/$(1)/logs/handoff_sdc_$(period)_$(mode).log
 
-$(HANDOFF)/$(1)/$(1).$(mode).sdc $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1).$(mode).$(corner).sdc): \
-		build/$(1)/handoff_sdc/$(mode).files ;)
+$(HANDOFF)/$(1)/$(1)$(handoff_grade_$(period)).$(mode).sdc \
+		$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)$(handoff_grade_$(period)).$(mode).$(corner).sdc): \
+		$(call handoff_sdc_choices,$(1),$(period))/$(mode).files ;))
 
 $(HANDOFF)/$(1)/$(1).pins.csv: build/$(1)/finish.odb scripts/pin_table.py
 	mkdir -p $$(dir $$@) && python3 scripts/pin_table.py build/$(1)/final.def $$@ $$(pin_order_$(1))
@@ -278,14 +291,12 @@ include checks/gate_states.mk
 include checks/contract.mk
 include checks/mask_compare.mk
 include checks/grade_configs.mk
+include checks/clock_tree.mk
 include scripts/ci.mk
 include scripts/ci_gates.mk
 
-# A fix of the routed top is configured by its sign-off configuration, its
-# design description, its change and the patches of eco/.
+# The rules of a fix of the routed top in metal are read once its sign-off
+# configuration is there. eco/eco.mk says what configures such a fix.
 ifneq ($(wildcard signoff/meander_btb_eco.toml),)
 include eco/eco.mk
-include eco/layout.mk
-include eco/assertions.mk
-include eco/checks.mk
 endif

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] core_period.tcl]
 
 set started [clock milliseconds]
 set mode $env(MODE)
@@ -6,7 +7,8 @@ set corner $env(CORNER)
 set bank_out $env(BANK_OUT)
 set top_out $env(TOP_OUT)
 set reports $env(REPORTS)
-set run $mode/$corner
+set grade_period [expr {[info exists env(CLK_PERIOD_PS)] ? $env(CLK_PERIOD_PS) : "unset"}]
+set run $mode/$corner/$grade_period
 set prefix [file join $reports ${mode}_$corner]
 file mkdir $reports
 
@@ -15,7 +17,7 @@ proc seconds {} {
 }
 
 proc stop {} {
-    puts [format "FIGURE seconds_%s_%s %s" $::mode $::corner [seconds]]
+    puts [format "FIGURE seconds_%s_%s_%s %s" $::mode $::corner $::grade_period [seconds]]
     finish
 }
 
@@ -67,7 +69,7 @@ foreach file [concat $bank_netlist $bank_spef $top_netlist $top_spef $sdc $bank_
     }
 }
 item inputs [expr {[llength $missing] == 0}] \
-    "[string trim "[llength $missing] missing [lrange $missing 0 3]"]; bank $bank_out, top $top_out, corner $corner"
+    "[string trim "[llength $missing] missing [lrange $missing 0 3]"]; bank $bank_out, top $top_out, corner $corner, $grade_period ps"
 if {[llength $missing]} {
     stop
 }
@@ -313,3 +315,4 @@ item constraints [expr {[llength $flat::unmatched] == 0 && [llength $bank_derate
     [string trim "[file tail $sdc], [llength $flat::translated] exceptions on bank pins taken through them,\
     [llength $flat::left_out] budget minimums on bank pins left out,\
     [llength $bank_derates] bank SRAM derates, [llength $flat::unmatched] queries matched nothing [lrange $flat::unmatched 0 1]"]
+core_period_item period $mode [asked_period]

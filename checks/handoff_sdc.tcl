@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] core_period.tcl]
 
 set level $env(LEVEL)
 set corner $env(CORNER)
@@ -68,12 +69,15 @@ set libraries [lmap path $libraries {
 set project_sdc [$reader eval [list set sdc_files($mode)]]
 interp delete $reader
 
-# the project's constraints, or the hand-off SDC of this mode and corner
+# the project's constraints, or the hand-off SDC of this grade, mode and
+# corner, which reads nothing from the environment
+set grade_period $env(GRADE_PERIOD_PS)
+set sdc_name [expr {[info exists env(HANDOFF_NAME)] ? $env(HANDOFF_NAME) : $design}]
 if {$side eq "project"} {
     set sdc $project_sdc
 } else {
-    set single [file join $env(HANDOFF_SDC) $design.$mode.sdc]
-    set per_corner [file join $env(HANDOFF_SDC) $design.$mode.$corner.sdc]
+    set single [file join $env(HANDOFF_SDC) $sdc_name.$mode.sdc]
+    set per_corner [file join $env(HANDOFF_SDC) $sdc_name.$mode.$corner.sdc]
     set found [lmap path [list $single $per_corner] {if {[file exists $path]} {set path} else continue}]
     if {[llength $found] != 1} {
         item inputs 0 "[llength $found] hand-off SDC files for $mode at $corner: [list $single $per_corner]"
@@ -91,7 +95,7 @@ foreach file [concat $copies $netlist $spef $sdc $libraries $lefs] {
     }
 }
 item inputs [expr {[llength $missing] == 0}] \
-    [string trim "[llength $missing] missing [lrange $missing 0 3]; $level $mode $corner, $sdc"]
+    [string trim "[llength $missing] missing [lrange $missing 0 3]; $level $mode $corner at $grade_period ps, $sdc"]
 if {[llength $missing]} {
     stop
 }
@@ -107,7 +111,7 @@ if {$side eq "handoff"} {
     set file [open $sdc]
     set text [read $file]
     close $file
-    set used [regexp -all -inline -line {^.*(?:at_mean_arrival|mean_clock_arrival|clock_arrival::|clock_tree_built|/opt/signoff).*$} $text]
+    set used [regexp -all -inline -line {^.*(?:at_mean_arrival|mean_clock_arrival|clock_arrival::|clock_tree_built|/opt/signoff|env\().*$} $text]
     item plain [expr {[llength $used] == 0}] [expr {[llength $used] ? "uses those procedures: [lindex $used 0]" : [file tail $sdc]}]
 }
 
@@ -135,6 +139,10 @@ set sta_gated_clock_checks_enabled 1
 read_spef $spef
 item constraints 1 [file tail $sdc]
 
+# the grade's period, as these constraints hold it
+set scale [sta::time_sta_ui 1e-12]
+core_period_item period/$corner $mode $grade_period $scale
+
 # the sign-off timing of this mode and corner names its reference pins in
 # the constraints as it read them
 set signoff_pins {}
@@ -156,7 +164,9 @@ foreach name $references {
         set label [get_full_name [get_pins $pin]]
     }
     puts "FIGURE reference $name $clock $label"
-    if {$side eq "handoff"} {
+    if {$side eq "handoff" && ![file readable $env(SIGNOFF_SDC)]} {
+        item signoff/$name/$corner 0 "cannot evaluate: no sign-off timing of this grade in $env(SIGNOFF_SDC)"
+    } elseif {$side eq "handoff"} {
         set chosen [expr {[dict exists $signoff_pins $clock] ? [dict keys [dict get $signoff_pins $clock]] : {}}]
         item signoff/$name/$corner [expr {$chosen eq [list $label]}] \
             "$label, sign-off's [join [lrange $chosen 0 1] {, }] ([llength $chosen] in $env(SIGNOFF_SDC))"
@@ -164,7 +174,6 @@ foreach name $references {
 }
 
 # worst slack of each group, in ps
-set scale [sta::time_sta_ui 1e-12]
 proc worst {side direction ports} {
     set through [dict get {in -from out -to} $direction]
     set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 $through $ports]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] core_period.tcl]
 
 set level $env(LEVEL)
 set mode $env(MODE)
@@ -35,7 +36,8 @@ foreach file [concat $netlist $spef $sdc $libraries] {
     }
 }
 item inputs [expr {[llength $missing] == 0}] \
-    [string trim "[llength $missing] missing [lrange $missing 0 3]; $level from $level_out, corner $corner"]
+    [string trim "[llength $missing] missing [lrange $missing 0 3]; $level from $level_out, corner $corner,\
+    [expr {[info exists env(CLK_PERIOD_PS)] ? $env(CLK_PERIOD_PS) : "unset"}] ps"]
 if {[llength $missing]} {
     stop
 }
@@ -58,3 +60,4 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $spef
 item constraints 1 [file tail $sdc]
+core_period_item period $mode [asked_period]

@@ -2,7 +2,6 @@ set here [file dirname [info script]]
 source [file join $here common.tcl]
 
 set ratio_limit 0.15
-set sram_mw 3.0
 set level $env(LEVEL)
 set scope $env(SCOPE)
 set folder $env(REPORTS)
@@ -58,6 +57,15 @@ proc span_mw {span vcd} {
     return [list $cells $leakage]
 }
 
+# The workload ran at this core period, and each SRAM counts 3 mW at the
+# mission's full access rate of 1.175 GHz, scaled with the clock.
+set period_ps [expr {[info exists env(PERIOD_PS)] ? $env(PERIOD_PS) : ""}]
+if {![string is double -strict $period_ps] || $period_ps <= 0} {
+    item idle_power_ratio 0 "cannot evaluate: no core period of the workload in PERIOD_PS ('$period_ps')"
+    finish
+}
+set sram_mw [expr {3.0 * 851.0 / $period_ps}]
+
 # libraries and constraints of the flow, at the slow corner
 set settings [interp create]
 $settings eval {proc unknown args {}}
@@ -94,6 +102,7 @@ foreach pin [get_pins -hierarchical * -filter is_register_clock] {
 
 puts "     measured       $env(MEASURED)"
 puts "     scope          $scope"
+puts [format "     period         %g ps, %.3f GHz, the workload's clock" $period_ps [expr {1000.0 / $period_ps}]]
 puts "     corner         SS, 0.63 V, 100 C, parasitics estimated from the placement"
 puts "     clock          activity from the dump; the clock port's own net is driven from outside and carries no power here"
 if {[catch {
@@ -128,7 +137,7 @@ foreach inst [$block getInsts] {
         incr srams
     }
 }
-puts [format "     SRAM estimate  %d x %.0f mW = %.0f mW at full access rate, not in the ratio" \
+puts [format "     SRAM estimate  %d x %.1f mW = %.1f mW at full access rate, not in the ratio" \
     $srams $sram_mw [expr {$srams * $sram_mw}]]
 puts [format "FIGURE idle_power_ratio %.4f" $ratio]
 puts [format "FIGURE full_power_mw %.3f" $full]

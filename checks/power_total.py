@@ -12,9 +12,10 @@ def cannot_evaluate(reason):
     sys.exit(1)
 
 
-# the scope that a log measured and its figures
-def measurement(path):
+# the scope that a log measured, the workload's period and its figures
+def measurement(path, period):
     scope = None
+    measured_period = None
     found = {}
     try:
         with open(path) as log:
@@ -22,6 +23,9 @@ def measurement(path):
                 match = re.fullmatch(r" {5}scope +(\S+)", line.rstrip())
                 if match:
                     scope = match[1]
+                match = re.match(r" {5}period +([0-9.]+) ps", line)
+                if match:
+                    measured_period = float(match[1])
                 match = re.fullmatch(r"FIGURE (\w+) ([0-9.]+)", line.strip())
                 if match and match[1] in FIGURES:
                     found[match[1]] = float(match[2])
@@ -29,6 +33,10 @@ def measurement(path):
         cannot_evaluate(f"{path}: {error.strerror}")
     if scope is None:
         cannot_evaluate(f"no scope in {path}")
+    if measured_period is None:
+        cannot_evaluate(f"no period in {path}")
+    if abs(measured_period - period) > 0.01:
+        cannot_evaluate(f"{path} measured the workload at {measured_period:g} ps, not at {period:g} ps")
     missing = [figure for figure in FIGURES if figure not in found]
     if missing:
         cannot_evaluate(f"no {', '.join(missing)} in {path}")
@@ -45,15 +53,20 @@ def row(name, full, idle, leakage):
 # The top's own cells and every bank copy, each from its own activity. A
 # copy that is missing or measured twice leaves the whole design unknown.
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: power_total.py TOP_LOG COPY_LOG...")
-    top_scope, top = measurement(sys.argv[1])
+    if len(sys.argv) < 4 or sys.argv[1] != "--period-ps":
+        sys.exit("usage: power_total.py --period-ps PERIOD TOP_LOG COPY_LOG...")
+    try:
+        period = float(sys.argv[2])
+    except ValueError:
+        sys.exit(f"power_total.py: no period in '{sys.argv[2]}'")
+    logs = sys.argv[3:]
+    top_scope, top = measurement(logs[0], period)
     if top_scope.rsplit("/", 1)[-1] in COPIES:
-        cannot_evaluate(f"{sys.argv[1]} measured the bank copy {top_scope}, not the top")
+        cannot_evaluate(f"{logs[0]} measured the bank copy {top_scope}, not the top")
 
     copies = {}
-    for path in sys.argv[2:]:
-        scope, figures = measurement(path)
+    for path in logs[1:]:
+        scope, figures = measurement(path, period)
         name = scope.rsplit("/", 1)[-1]
         if name not in COPIES:
             cannot_evaluate(f"{path} measured {scope}, which is no bank copy")
@@ -78,11 +91,18 @@ def main():
 
     ratio = idle / full
     verdict = "PASS" if ratio <= RATIO_LIMIT else "FAIL"
-    print(f"{verdict} idle_power_ratio {ratio:.4f}, idle {idle:.3f} mW of full {full:.3f} mW, "
+    clock = f"{period:g} ps, {1000.0 / period:.3f} GHz"
+    print(f"{verdict} idle_power_ratio {ratio:.4f} at {clock}, idle {idle:.3f} mW of full {full:.3f} mW, "
           f"standard cells of the top and the four bank copies (limit {RATIO_LIMIT:.2f})")
     print(f"FIGURE idle_power_ratio {ratio:.4f}")
     print(f"FIGURE full_power_mw {full:.3f}")
     print(f"FIGURE idle_power_mw {idle:.3f}")
+    # leakage of each level in the idle span, at SS
+    print(f"FIGURE top_leakage_mw {top['idle_leakage_mw']:.3f}")
+    for name in COPIES:
+        print(f"FIGURE {name}_leakage_mw {copies[name][1]['idle_leakage_mw']:.3f}")
+    print(f"FIGURE banks_leakage_mw {banks['idle_leakage_mw']:.3f}")
+    print(f"FIGURE whole_leakage_mw {top['idle_leakage_mw'] + banks['idle_leakage_mw']:.3f}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -11,6 +11,25 @@ if {$env(LEVEL) eq "flat"} {
 set side [dict get {SS max FF min} $corner]
 set check [dict get {max setup min hold} $side]
 set count 10
+set period [get_property [get_clocks clk] period]
+
+# The top's own session and the flat one must find the enables of all four
+# bank clock gates in the crossbar, and the bank's session none.
+set gate_enables {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" u_xbar.gate*] {
+    if {[regexp {^u_xbar\.gate\[[0-9]+\]\.u_gate\.} [get_full_name $cell]]} {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin name] eq "ENA"} {
+                dict set gate_enables [get_full_name $pin] $pin
+            }
+        }
+    }
+}
+set gates_wanted [expr {$session eq "btb_bank" ? 0 : 4}]
+if {[dict size $gate_enables] != $gates_wanted} {
+    item classes/gates 0 "[dict size $gate_enables] bank clock gate enables in u_xbar, $gates_wanted expected"
+    stop
+}
 
 proc pin_name {object} {
     return [get_full_name $object]
@@ -46,6 +65,9 @@ proc class_of {path} {
     set from_owner [owner_of $from]
     set to_owner [owner_of $to]
 
+    if {[dict exists $::gate_enables $to]} {
+        return gate
+    }
     if {[string match */SI $to] || [string match *scan_lockup_* $from] || [string match *scan_lockup_* $to]
         || ($from_port && [string match scan_in* $from]) || ($to_port && [string match scan_out* $to])} {
         return scan
@@ -87,7 +109,7 @@ proc class_of {path} {
     return other
 }
 
-set classes {ports request response first_level sram loop scan other}
+set classes {gate loop request response first_level sram ports scan other}
 
 # The worst paths of the whole session, and those of each class by a query
 # of its own, since a class can lie below the worst few thousand ends.
@@ -95,6 +117,9 @@ set queries [list [list -group_path_count 5000]]
 set sram_pins {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
     lappend sram_pins {*}[get_pins -of_objects $cell]
+}
+if {[dict size $gate_enables]} {
+    lappend queries [list -to [dict values $gate_enables]]
 }
 if {[llength $sram_pins]} {
     lappend queries [list -to $sram_pins] [list -from $sram_pins]
@@ -147,8 +172,9 @@ foreach query $queries {
 }
 
 set file [open $prefix.classes.tsv w]
-puts $file [join {session check corner class slack_ps startpoint endpoint} \t]
+puts $file [join {session period_ps check corner class slack_ps startpoint endpoint} \t]
 set found {}
+set rows_of {}
 foreach class $classes {
     set rows {}
     dict for {end record} $worst {
@@ -160,10 +186,14 @@ foreach class $classes {
     set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
     foreach row $rows {
         lassign $row slack start end
-        puts $file [join [list $session $check $corner $class [format %.1f $slack] $start $end] \t]
+        puts $file [join [list $session [format %g $period] $check $corner $class [format %.1f $slack] $start $end] \t]
     }
     lappend found "$class [llength $rows]"
+    dict set rows_of $class [llength $rows]
 }
 close $file
+if {$gates_wanted && [dict get $rows_of gate] == 0} {
+    item classes/gates 0 "no timed path ends at the $gates_wanted bank clock gate enables"
+}
 item classes/$check 1 "[join $found {, }]; $prefix.classes.tsv"
 stop

@@ -34,14 +34,17 @@ proc share {flavor} {
 }
 
 set slvt [share SL]
-set figure [format "%.1f%% of %d cells (limit %.0f%%), LVT %.1f%%, RVT %.1f%%" \
-    $slvt $cells $slvt_limit_pct [share L] [share R]]
+set figure [format "SLVT %.1f%% of %d cells of %s (limit %.0f%%), LVT %.1f%%, RVT %.1f%%" \
+    $slvt $cells $env(LEVEL) $slvt_limit_pct [share L] [share R]]
 if {[dict get $counts SRAM] > 0} {
     append figure [format ", SRAM flavor %.1f%%" [share SRAM]]
 }
 item slvt_share [expr {$slvt <= $slvt_limit_pct}] $figure
 item vt_known [expr {[llength $unknown] == 0}] \
     "[llength $unknown] cells of no known flavor [lrange [lsort -unique $unknown] 0 4]"
-puts [format "FIGURE slvt_share_pct %.2f" $slvt]
+foreach {flavor name} {R rvt L lvt SL slvt} {
+    puts [format "FIGURE %s_share_pct %.2f" $name [share $flavor]]
+    puts [format "FIGURE %s_cells %d" $name [dict get $counts $flavor]]
+}
 
 finish

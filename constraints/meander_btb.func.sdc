@@ -1,7 +1,6 @@
 # clocks
 # The core period in ps is the constraints' one parameter: 851 for the
-# mission's grade and 800 for the 1.25 GHz grade. A session that reads
-# these constraints without it stops here.
+# mission's grade and 800 for the 1.25 GHz grade.
 set core_period $::env(CLK_PERIOD_PS)
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ahb_clk -period 1250 [get_ports ahb_clk]

@@ -1,17 +1,13 @@
 # CI runs these steps in order and counts each as passed or failed
 CI_STEPS := ci-lock ci-bench-btb_bank ci-bench-meander_btb ci-mutants-btb_bank ci-mutants-meander_btb eco flow-gate ci-early-btb_bank ci-early-meander_btb \
-	btb_bank-equiv meander_btb-equiv checks-layout checks-bad check-bad-flow-gate check-bad-assertions check-contract-committed check-bad-contract btb_bank-check-spares meander_btb-check-spares check-bad-spares \
-	meander_btb_eco ci-bench-meander_btb_eco eco-assertions check-bad-eco-assertions meander_btb_eco-check-spares check-bad-eco-spares \
-	check-bad-gate-states check-bad-mask-compare
+	btb_bank-equiv meander_btb-equiv checks-layout checks-bad check-bad-flow-gate assertions check-bad-assertions check-bad-gate-assertions \
+	check-contract-committed check-bad-contract btb_bank-check-spares meander_btb-check-spares check-bad-spares check-bad-gate-states
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 ci-lock:
 	signoff lock
-
-# The fix's configuration reads the patched copy of the sources.
-ci-bench-meander_btb_eco: eco-sources
 
 # the bench runs on the RTL at each level, with coverage from RTL freeze on;
 # the bank is tested where it stands
@@ -28,29 +24,35 @@ ci-early-%: build/%/place.def
 	signoff run signoff/$*.toml --early $< --out build/signoff/$*.early
 
 # Every level is rebuilt from a clean checkout to its GDS and hand-off
-# views, the fix of release 1.2.1 too with the patched sources and their
-# synthesis, which its configuration reads, and the command then judges each
-# configuration, the bank first, since the tops need its verdict. The
-# released top and the fixed top are then judged side by side, each run
-# writing its log beside its folder, which is printed when it ends. The own
-# checks read the runs' outputs, so they run whatever the verdicts, and the
-# timing classes and partition budgets are written again from them.
+# views, and the command then judges each configuration on that one build:
+# the bank first, since each top needs the verdict and power of the bank run
+# of its own grade, and at each level the mission's grade (851 ps) and the
+# 1.25 GHz grade (800 ps) side by side. Each run writes its log beside its
+# folder, which is printed when both have ended. The own checks read the
+# runs' outputs, so they run whatever the verdicts, each at both periods,
+# and the timing classes and partition budgets are written again from them.
 # SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_FLAGS ?=
+# a level's configurations, one a grade, named as its hand-off SDC
+signoff_grades = $(foreach period,$(GRADE_PERIODS_PS),$(1)$(handoff_grade_$(period)))
 
-signoff: finish abstract handoff eco-handoff eco-synth
-	@status=0; \
-	signoff run signoff/btb_bank.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/meander_btb.toml -j 4 $(SIGNOFF_FLAGS) > build/signoff/meander_btb.run.log 2>&1 & top=$$!; \
-	signoff run signoff/meander_btb_eco.toml -j 4 $(SIGNOFF_FLAGS) > build/signoff/meander_btb_eco.run.log 2>&1 & eco=$$!; \
-	wait $$top || status=1; \
-	echo "=== signoff run signoff/meander_btb.toml"; cat build/signoff/meander_btb.run.log; \
-	wait $$eco || status=1; \
-	echo "=== signoff run signoff/meander_btb_eco.toml"; cat build/signoff/meander_btb_eco.run.log; \
-	$(MAKE) -k CHECK_STAGE=finish flat-timing scan-shift reset-x checks-power timing-classes partition-budgets check-contract btb_bank-check-spares meander_btb-check-spares || status=1; \
-	$(MAKE) -k eco-checks eco-assertions meander_btb_eco-check-spares check-contract-eco mask-compare || status=1; \
-	$(MAKE) -k -j 3 gate-states-released gate-states-eco && $(MAKE) gate-states-compare || status=1; \
-	$(MAKE) -k -j 4 check-handoff-sdc check-bad-handoff-sdc check-handoff-sdc-eco check-bad-handoff-sdc-eco || status=1; \
+signoff: finish abstract handoff
+	@status=0; mkdir -p build/signoff; \
+	for level in btb_bank meander_btb; do \
+		runs=""; \
+		for config in $(call signoff_grades,$${level}); do \
+			signoff run signoff/$$config.toml -j 4 $(SIGNOFF_FLAGS) > build/signoff/$$config.run.log 2>&1 & runs="$$runs $$!"; \
+		done; \
+		for run in $$runs; do wait $$run || status=1; done; \
+		for config in $(call signoff_grades,$${level}); do \
+			echo "=== signoff run signoff/$$config.toml"; cat build/signoff/$$config.run.log; \
+		done; \
+	done; \
+	$(MAKE) -k CHECK_STAGE=finish flat-timing scan-shift reset-x checks-power checks-vt timing-classes partition-budgets check-contract \
+		btb_bank-check-spares meander_btb-check-spares clock-tree check-bad-flat-timing check-bad-timing-reports check-bad-clock-tree || status=1; \
+	$(MAKE) -k assertions || status=1; \
+	$(MAKE) -k -j 3 gate-states || status=1; \
+	$(MAKE) -k -j 4 check-handoff-sdc check-bad-handoff-sdc || status=1; \
 	exit $$status
 
 .PHONY: ci ci-lock signoff

@@ -1,4 +1,5 @@
-# port delays of the bank's constraints in mode func as the timer held them in release 1.0 (run 37), for the partition budget check's bad input
+# the clock and port delays of the bank's constraints in mode func as the timer held them in release 1.0 (run 37), for the partition budget check's bad input
+create_clock -name clk -period 851.0000 [get_ports {clk}]
 set_input_delay 15.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_l1.g_set[28].g_way[2].line[8]$_DFF_P_/CLK}] [get_ports {ctl_flush}]
 set_input_delay 596.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_l1.g_set[28].g_way[2].line[8]$_DFF_P_/CLK}] [get_ports {ctl_flush}]
 set_input_delay 15.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_l1.g_set[28].g_way[2].line[8]$_DFF_P_/CLK}] [get_ports {ctl_l2_enable}]
