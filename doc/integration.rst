@@ -153,9 +153,10 @@ one that the sign-off timing of that mode and corner counts from. Where SS,
 TT and FF choose the same registers, a mode has one file,
 ``<level>.<mode>.sdc``. Otherwise it has one for each corner,
 ``<level>.<mode>.<corner>.sdc``, which the chip reads in its timing of that
-corner only. On the release 1.2 candidate layouts the corners chose
-different registers, so both levels have one file for each mode and corner,
-and the manifest lists them. The first line of each file names the corner
+corner only. Each grade has its own files, with its core period written
+in by value: ``<level>.*`` at 851 ps and ``<level>_1250.*`` at 800 ps, the
+names of the grades' sign-off configurations. The manifest lists every
+file that a release writes. The first line of each file names the corner
 that chose its registers. ``make check-handoff-sdc`` times each file
 against the level's constraints in the same kind of session and holds each
 reference to the one in the sign-off timing's record of the constraints.
@@ -165,7 +166,16 @@ port groups' slacks.
 Views of earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 replaces every view of both levels: the layouts are new, with
+Release 1.3 replaces every view of both levels again: the layouts are made
+against 800 ps, with LVT clock trees and the bank gates' early term
+registers, so the netlists, GDS, SPEF, Liberty views and spare tables
+differ from release 1.2's, while the LEF views and pin tables equal release
+1.1's. One set of views serves both grades; only the hand-off SDC comes
+in one set a grade. Releases 1.2 and 1.2.1 are rebuilt from their commits,
+aafc586 and 1d1d09d, with ``make handoff`` (release 1.2.1: ``make
+eco-handoff``) in a clone of that commit.
+
+Release 1.2 replaced every view of both levels: the layouts are new, with
 spare cells, so the netlists, GDS, SPEF, Liberty views and spare tables
 differ from release 1.1's, while the LEF views and pin tables equal them
 (see below). The views of releases 1.0.1 and 1.1 are rebuilt from their
@@ -173,26 +183,17 @@ commits, 1c8fc84 and ec4ca04, with ``make handoff`` (release 1.1:
 ``make eco-handoff``) in a clone of that commit. Release 1.1's top was an
 ECO of release 1.0.1's, with the banks of release 1.0.1.
 
-Release 1.2.1 is a fix in metal on release 1.2's layouts. The bank and its
-views are release 1.2's. The top's views are built by ``make eco-handoff``
-under ``build/handoff/meander_btb_eco/`` with the same names as the
-released top's, and its committed LEF, Liberty views, pin table and spare
-table are in ``views/meander_btb_eco/``. Its netlist, GDS, SPEF and
-Liberty views differ from release 1.2's; its LEF view and pin table equal
-them. Its plain SDC names the same reference registers as release 1.2's
-at SS and FF. At TT it names another register as the reference of
-``clk``, the one that sign-off's timing chooses on the fix's extraction,
-and ``make check-handoff-sdc-eco`` holds every port group to the project's
-constraints. Only the masks V1, M2, V2 and M3 of the top differ, as
-``make mask-compare`` shows on the assembled GDS; every base layer and
-every other mask is release 1.2's. The spare table of the fixed top lacks
-the two spares that the fix uses, which ``eco/used_spares.csv`` lists with
-what each now does, and the hand-off folder holds a copy of that list.
+Release 1.2.1 was a fix in metal on release 1.2's layouts, with the bank
+and its views of release 1.2. Its top's views were built by ``make
+eco-handoff`` under ``build/handoff/meander_btb_eco/`` and committed under
+``views/meander_btb_eco/`` in its commit. Only the masks V1, M2, V2 and M3
+of its top differed from release 1.2's, and its spare table lacked the two
+spares that the fix used.
 
 Integration contract
 --------------------
 
-Release 1.2 lays out both levels again, but the ports, pin shapes, pin order
+Releases 1.2 and 1.3 lay out both levels again, but the ports, pin shapes, pin order
 and outline of each level stay those of release 1.1, so the chip's
 floorplan and its wiring to the block carry over unchanged. The LEF views
 and pin tables of release 1.1 are kept under ``views/release_1.1/``, copied
@@ -275,7 +276,8 @@ Clocks
 =============  =========  =====  ==================================================
 Clock          Period     Edge   Source
 =============  =========  =====  ==================================================
-``clk``        851 ps     west   the core clock (1.175 GHz)
+``clk``        851 ps     west   the core clock (1.175 GHz); 800 ps (1.25 GHz) in
+                                 the faster grade
 ``ahb_clk``    1.25 ns    east   the 800 MHz fabric clock
 =============  =========  =====  ==================================================
 
@@ -402,7 +404,8 @@ databases, and ``make scan-shift`` shifts through every chain.
 ==========  ===========  ==========================================
 Mode        ``scan_en``  Clocks
 ==========  ===========  ==========================================
-``func``    0            ``clk`` at 851 ps, ``ahb_clk`` at 1.25 ns
+``func``    0            ``clk`` at 851 ps (800 ps in the faster grade),
+                         ``ahb_clk`` at 1.25 ns
 ``shift``   1            both at 10 ns
 ==========  ===========  ==========================================
 
