@@ -13,18 +13,44 @@ btb_bank,bench_l2_round_trip_bank1,5
 btb_bank,bench_l2_round_trip_bank2,5
 btb_bank,bench_l2_round_trip_bank3,5
 btb_bank,bench_lookups_per_cycle,2
-btb_bank,cell_area_um2,6105.38
+btb_bank,cell_area_um2,6033.99
 btb_bank,core_area_um2,14328.1
 btb_bank,die_area_um2,14514
 btb_bank,excepted_endpoints,16
 btb_bank,exceptions,3
-btb_bank,hold_slack_ns,0.013274
+btb_bank,hold_slack_ns,0.012149
 btb_bank,period_ns,0.851
-btb_bank,power_mw,46.231
-btb_bank,setup_slack_ns,0.011536
-btb_bank,synth_cells,22332
+btb_bank,power_mw,45.9934
+btb_bank,setup_slack_ns,0.008882
+btb_bank,synth_cells,22331
 btb_bank,timed_endpoints,41926
-btb_bank,wire_length_um,412537
+btb_bank,wire_length_um,423758
+btb_bank_1250,bench_cycles,5250
+btb_bank_1250,bench_full_end_ns,2679.6
+btb_bank_1250,bench_full_start_ns,759.6
+btb_bank_1250,bench_idle_end_ns,3658.8
+btb_bank_1250,bench_idle_start_ns,2698.8
+btb_bank_1250,bench_l1_round_trip_bank0,4
+btb_bank_1250,bench_l1_round_trip_bank1,4
+btb_bank_1250,bench_l1_round_trip_bank2,4
+btb_bank_1250,bench_l1_round_trip_bank3,4
+btb_bank_1250,bench_l2_round_trip_bank0,5
+btb_bank_1250,bench_l2_round_trip_bank1,5
+btb_bank_1250,bench_l2_round_trip_bank2,5
+btb_bank_1250,bench_l2_round_trip_bank3,5
+btb_bank_1250,bench_lookups_per_cycle,2
+btb_bank_1250,cell_area_um2,6033.99
+btb_bank_1250,core_area_um2,14328.1
+btb_bank_1250,die_area_um2,14514
+btb_bank_1250,excepted_endpoints,16
+btb_bank_1250,exceptions,3
+btb_bank_1250,hold_slack_ns,0.012149
+btb_bank_1250,period_ns,0.8
+btb_bank_1250,power_mw,48.6168
+btb_bank_1250,setup_slack_ns,0.008882
+btb_bank_1250,synth_cells,22331
+btb_bank_1250,timed_endpoints,41926
+btb_bank_1250,wire_length_um,423758
 meander_btb,bench_cycles,5249
 meander_btb,bench_full_end_ns,2853.83
 meander_btb,bench_full_start_ns,811.429
@@ -39,43 +65,43 @@ meander_btb,bench_l2_round_trip_bank1,5
 meander_btb,bench_l2_round_trip_bank2,5
 meander_btb,bench_l2_round_trip_bank3,5
 meander_btb,bench_lookups_per_cycle,2
-meander_btb,cell_area_um2,3414.42
+meander_btb,cell_area_um2,3384.02
 meander_btb,core_area_um2,15116
 meander_btb,die_area_um2,75580.1
-meander_btb,excepted_endpoints,2812
+meander_btb,excepted_endpoints,2828
 meander_btb,exceptions,25
-meander_btb,hold_slack_ns,0.00435
+meander_btb,hold_slack_ns,0.00203
 meander_btb,max_delays_ns,0.851
 meander_btb,period_ns,0.851
-meander_btb,power_mw,202.998
-meander_btb,setup_slack_ns,0.042523
-meander_btb,synth_cells,15514
-meander_btb,timed_endpoints,21530
-meander_btb,wire_length_um,279664
-meander_btb_eco,bench_cycles,5249
-meander_btb_eco,bench_full_end_ns,2853.83
-meander_btb_eco,bench_full_start_ns,811.429
-meander_btb_eco,bench_idle_end_ns,3895.45
-meander_btb_eco,bench_idle_start_ns,2874.25
-meander_btb_eco,bench_l1_round_trip_bank0,4
-meander_btb_eco,bench_l1_round_trip_bank1,4
-meander_btb_eco,bench_l1_round_trip_bank2,4
-meander_btb_eco,bench_l1_round_trip_bank3,4
-meander_btb_eco,bench_l2_round_trip_bank0,5
-meander_btb_eco,bench_l2_round_trip_bank1,5
-meander_btb_eco,bench_l2_round_trip_bank2,5
-meander_btb_eco,bench_l2_round_trip_bank3,5
-meander_btb_eco,bench_lookups_per_cycle,2
-meander_btb_eco,cell_area_um2,3414.42
-meander_btb_eco,core_area_um2,15116
-meander_btb_eco,die_area_um2,75580.1
-meander_btb_eco,excepted_endpoints,2812
-meander_btb_eco,exceptions,25
-meander_btb_eco,hold_slack_ns,0.004348
-meander_btb_eco,max_delays_ns,0.851
-meander_btb_eco,period_ns,0.851
-meander_btb_eco,power_mw,202.998
-meander_btb_eco,setup_slack_ns,0.03264
-meander_btb_eco,synth_cells,15391
-meander_btb_eco,timed_endpoints,21530
-meander_btb_eco,wire_length_um,279748
+meander_btb,power_mw,202.182
+meander_btb,setup_slack_ns,0.08817
+meander_btb,synth_cells,15517
+meander_btb,timed_endpoints,21542
+meander_btb,wire_length_um,276210
+meander_btb_1250,bench_cycles,5250
+meander_btb_1250,bench_full_end_ns,2679.6
+meander_btb_1250,bench_full_start_ns,759.6
+meander_btb_1250,bench_idle_end_ns,3658.8
+meander_btb_1250,bench_idle_start_ns,2698.8
+meander_btb_1250,bench_l1_round_trip_bank0,4
+meander_btb_1250,bench_l1_round_trip_bank1,4
+meander_btb_1250,bench_l1_round_trip_bank2,4
+meander_btb_1250,bench_l1_round_trip_bank3,4
+meander_btb_1250,bench_l2_round_trip_bank0,5
+meander_btb_1250,bench_l2_round_trip_bank1,5
+meander_btb_1250,bench_l2_round_trip_bank2,5
+meander_btb_1250,bench_l2_round_trip_bank3,5
+meander_btb_1250,bench_lookups_per_cycle,2
+meander_btb_1250,cell_area_um2,3384.02
+meander_btb_1250,core_area_um2,15116
+meander_btb_1250,die_area_um2,75580.1
+meander_btb_1250,excepted_endpoints,2828
+meander_btb_1250,exceptions,25
+meander_btb_1250,hold_slack_ns,0.00203
+meander_btb_1250,max_delays_ns,0.8
+meander_btb_1250,period_ns,0.8
+meander_btb_1250,power_mw,214.011
+meander_btb_1250,setup_slack_ns,0.03717
+meander_btb_1250,synth_cells,15517
+meander_btb_1250,timed_endpoints,21542
+meander_btb_1250,wire_length_um,276210
