@@ -396,8 +396,9 @@ Bank    First level (cycles)   Second level (cycles)
 
 The figures are the bench's ``l1_round_trip_bank``\ *N* and
 ``l2_round_trip_bank``\ *N* of the workload run in the whole runs of both
-levels from a clean checkout (*Runs*, run 36), where the sign-off command's
-goals hold each at exactly 4 and 5.
+levels from a clean checkout, where the sign-off command's goals hold each
+at exactly 4 and 5: run 36, and for release 1.3 run 93 at both grades,
+851 ps and 800 ps, whose cycles are the same.
 
 Flat timing per copy
 --------------------

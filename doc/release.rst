@@ -1,6 +1,163 @@
 Meander-BTB releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 of Meander-BTB is commit 507b55d. It adds a 1.25 GHz grade
+(800 ps) beside the mission's 1.175 GHz (851 ps) on new base layers of
+both levels: one layout of each level, made against 800 ps, is judged by
+``btb_bank`` and ``meander_btb`` with the specification's limits at 851 ps
+and by ``btb_bank_1250`` and ``meander_btb_1250`` with the grade's limits at
+800 ps (*Meander-BTB architecture*, "A faster speed grade"). Everything
+but the core period stays as the specification fixes it: the round trips
+of 4 and 5 cycles for every bank, the one-cycle zero-bubble loop, two
+lookups a cycle, the port budgets in picoseconds, the fabric and scan
+clocks, uncertainty and variation, corners, layers, outline, pins and pin
+order of release 1.1, the IR-drop split, the spare plan and the SLVT and
+idle limits.
+
+* The constraints of both levels read the core period as their one
+  parameter, ``CLK_PERIOD_PS``, which the flow sets to 800
+  (``flow/period.mk``) and each configuration gives its modes. The bank
+  keeps 255 ps of each port path at both periods and the top takes the
+  rest (596 ps at 851 ps, 545 ps at 800 ps); the bank's static scan inputs
+  stay in the top's share in the constraints, the tighter of the two
+  grades, and the grade's configuration gives them a token budget of
+  100 ps. ``scripts/grade_config.py`` writes the grade's configurations
+  and design descriptions from the mission's (``make grade-configs``,
+  checked in CI).
+* The RTL takes release 1.2.1's fix and closes its listed miss: the early
+  term of each bank clock gate is a register beside the gate, loaded at
+  the pin registers' edge with the next cycle's sent lookup, so a
+  front-end redirect in the one ready cycle of a stall opens no gate. The
+  gate assertions run on the RTL in every bench test and in the bank gate
+  states testbench, the redirect case among them (``make assertions``,
+  CI); release 1.2's term fails them (``make check-bad-gate-assertions``).
+  No other RTL change was needed: every other class of path closed in the
+  layout (*Runs*, ``grade_1250.rst``).
+* Both levels are laid out again against 800 ps with LVT clock trees,
+  which cut the variation that the tree's depth charges to every port
+  path; the early term registers fixed beside their gates; the top's M8
+  and M9 straps denser and its M7 straps over the banks twice as dense;
+  and the bank's setup repair on routed wires limited to a few cells at a
+  time.
+* Release 1.2.1's configuration, patch, change script and views leave
+  main. The metal-only stages stay in the flow for the next fix on these
+  layouts (``eco/eco.mk``).
+* The own checks judge both grades: flat timing and the partition
+  budgets at 851 and 800 ps, the power ratio at both clocks, the timing
+  classes with the bank gate enables, the Vt shares, the clock tree's
+  insertion and skew (``make clock-tree``), and the hand-off SDC of each
+  grade.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 93 built both levels from a clean checkout of commit 49c2c7d with
+``make signoff SIGNOFF_FLAGS=--record``. ``btb_bank`` and
+``btb_bank_1250`` gave SIGNOFF PASS (29 checks each, with the figures
+written to ``runs/signoff.csv``). ``meander_btb`` and ``meander_btb_1250``
+passed 29 checks and failed one, crossings: 24 paths from the AHB side's
+held address, direction and write data to the new early term registers,
+which take the predictor bit that a CTRL write loads, had no entry.
+Commit d79b4dd lists them with the held-bus crossing into CTRL, and the
+check then passes alone on the same build. The grade's top counted each
+bank with the 48.62 mW of the ``btb_bank_1250`` run (its log), the
+mission's top with the 45.99 mW of the ``btb_bank`` run. The own checks
+passed in run 93: flat timing of both levels in both modes at SS and FF at
+851 and 800 ps, the partition budgets at both periods, scan shift (16 and
+17 chains), the four-state reset, the power ratio at both clocks, the Vt
+shares, the timing classes, the spare and contract checks, the clock tree
+report, the assertions and the bank gate states; the hand-off SDC check
+was still running when run 94 began. Run 94 is the release run, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release
+commit (*Runs*, ``release_130.rst``).
+
+Release 1.3 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's figures are those of its record run (run 83) at 851 ps and,
+at 800 ps, of run 88, release 1.2's RTL through the flow as it stood at
+800 ps (flow and extraction figures, not a sign-off run). Release 1.3's
+figures are run 93's. Slacks are at SS for setup and FF for hold, mode
+``func``, in ps.
+
+==========================================  ====================  ====================  ====================
+Item                                        1.2 at 851 ps         1.3 at 851 ps         1.3 at 800 ps
+==========================================  ====================  ====================  ====================
+bank setup, hold                            +11.5, +13.3          +8.9, +12.1           +8.9, +12.1
+top setup, hold                             +42.5, +4.3           +88.2, +2.0           +37.2, +2.0
+flat setup, hold                            +38.4, +4.4           +67.8, +3.8           +18.2, +3.8
+bank gate enables (flat)                    +110.4 to +147.7      +238.5                +187.5
+zero-bubble loop (flat)                     not classed           +94.4                 +43.4
+crossbar request, response (flat)           not classed           +208.1, +190.4        +157.1, +139.4
+first-level read selection (flat)           not classed           +69.2                 +18.2
+SRAM paths (flat)                           not classed           +92.5                 +41.5
+top ports to registers (flat)               not classed           +82.0                 +31.0
+bank port inputs, outputs (bank alone)      not classed           +20.4, +22.6          +20.4, +22.6
+bank static scan inputs (bank alone)        +11.4                 +9.5                  +9.5
+LVT share, bank and top                     not given             12.1%, 29.1%          same layout
+SLVT share                                  0%                    0%                    same layout
+leakage at SS, bank and top (sign-off)      1.158, 0.329 mW       1.204, 0.371 mW       same layout
+leakage at SS, whole, idle span (own)       0.635 mW              0.899 mW              0.899 mW
+full and idle standard-cell power (own)     30.880, 2.618 mW      29.670, 2.793 mW      31.500, 2.910 mW
+idle to full ratio (own)                    8.48%                 9.41%                 9.24%
+static IR drop, bank and top                0.75%, 1.87%          0.78%, 1.54%          0.83%, 1.62%
+bank and top power with SRAMs (sign-off)    46.23, 203.00 mW      45.99, 202.18 mW      48.62, 214.01 mW
+hold buffers, bank and top                  1,541, 2,126          1,366, 1,550          same layout
+cells placed, bank and top                  28,699, 20,718        28,129, 20,377        same layout
+spare cells, bank and top                   608, 475              608, 475              same layout
+wire length, bank and top                   412,537, 279,664 um   423,758, 276,210 um   same layout
+clock insertion, bank and top registers     304, 505 ps           229, 409 ps           same layout
+clock skew, bank and top registers          40.6, 32.6 ps         45.6, 24.3 ps         same layout
+==========================================  ====================  ====================  ====================
+
+At 800 ps release 1.2's layout, with the constraints at 800 ps, gave +2.4
+ps flat (training inputs) and +4.5 ps of hold, and its bank +7.2 ps. The
+flat classes at 851 and 800 ps differ by the 51 ps between the periods,
+except where a path's budget is fixed in picoseconds (the bank's ports and
+scan inputs). The own power check's figures are standard cells at SS, each
+bank copy from its own activity in the sustained workload. The grade costs
+0.264 mW of leakage over release 1.2 (0.899 against 0.635 mW), mostly in
+the LVT cells and clock buffers; the idle ratio at 1.175 GHz, the larger
+of the two, is 9.41% against its 15%. The clock figures are the sign-off
+command's at SS; ``runs/clock_tree.rst`` gives the project's own, at SS
+and FF, with the bank clock pins, gates and early term registers.
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* The record run's tops failed their crossings check on paths that were
+  not yet listed; the entry was added and run 94 judges it.
+* The top's hold slack at FF is +2.0 ps and flat hold +3.8 ps (release
+  1.2: +4.3 and +4.4 ps), on the training inputs; the top's hold repair
+  works at its need, and nothing is kept in hand beyond its margin.
+* The top catches 28 of 30 mutants (19 of 20 in control logic) where
+  release 1.2 caught 29 of 30; the draw moved with the RTL. The new
+  survivor holds the predictor bit's next value at 1 in reset, which
+  changes only the bank clocks. The sign-off bench cannot see a bank clock
+  and runs without assertions; ``make assertions`` (the states testbench
+  in the predictor-off state) and ``make check-bad-gate-assertions`` catch
+  it. The ``head_bank`` survivor of release 1.2 stays.
+* The bank's worst setup path at both periods is a static scan input at
+  +8.9 ps (+9.5 ps in its own class report), because the constraints keep
+  the scan inputs in the top's share at both grades, as the mission's
+  budgets require. The grade's configuration gives them a token budget of
+  100 ps as its limit, which the constraints meet with room.
+* With the predictor disabled the banks stop, but the top's crossbar copy
+  still loads every window.
+* The scan shift and four-state reset simulations and the bank gate
+  states testbench run at 851 ps only; the shift clock and reset lengths
+  do not depend on the core period.
+* Release 1.2's other open items stand: no spare flip-flop used in a fix,
+  hand-off SDC registers chosen in OpenROAD sessions, the drop check's
+  power averaged over the workload with each SRAM counted twice, DRC on
+  the command's sample of windows, SRAM timing and power from
+  typical-only views (estimates), and 198 of each bank's 262 response
+  pins read by the top.
+
+
 Release 1.2.1
 -------------
 

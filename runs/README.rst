@@ -106,6 +106,10 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 91    btb_bank     finish      -21.6      -148.8      +12.3      0           0          n/a          ``grade_1250.rst``
 92    btb_bank     finish      +5.7       0           +12.3      0           0          n/a          ``grade_1250.rst``
 92    meander_btb  finish      +32.8      0           +4.0       0           0          n/a          ``grade_1250.rst``
+93    btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_130.rst``
+93    meander_btb  sign-off    +88.2      0           +2.0       0           0          3,384        ``release_130.rst``
+93    top, 800 ps  sign-off    +37.2      0           +2.0       0           0          3,384        ``release_130.rst``
+93    both         flat        +18.2      0           +3.8       n/a         n/a        n/a          ``release_130.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -258,3 +262,7 @@ Runs 88 to 92 are timed at 800 ps, the 1.25 GHz grade's period: the flow's
 own timing at the stage named, and in the flat rows the sign-off command's
 extraction read by ``make timing-classes``. Run 88 is release 1.2's RTL
 in a build of its own.
+
+Run 93 is the record run of release 1.3 from a clean checkout: each
+level's sign-off row holds at both grades but for setup, and the "top,
+800 ps" row is ``meander_btb_1250``; the flat row is at 800 ps.
