@@ -433,8 +433,10 @@ limits were found correct as written.
        its bank macro, and each grade's design description gives its
        bench and power runs its own period. The top's grid is denser from
        the first layout, and the drop is given at both clocks.
-     - the grade's top sign-off reading the grade's bank report (its
-       log), and its IR figure at 1.25 GHz beside the 851 ps one
+     - the grade's top sign-off reading the grade's bank report (run 93's
+       log: each bank counts with the 48.62 mW of its own run, against
+       45.99 mW at 851 ps), and its IR figure at 1.25 GHz beside the
+       851 ps one (1.62% and 1.54%, run 93)
    * - DR-32
      - Budgets scaled from the 70% rule give the bank 240 ps at 800 ps
        where it has 255 ps at 851 ps: release 1.2's bank then fails its
@@ -446,7 +448,8 @@ limits were found correct as written.
      - The 800 ps budgets come from the measured shares: the bank keeps
        255 ps, the top takes the rest, and the bank's scan inputs get a
        token budget in ``func`` as the top's do. The 851 ps budgets stay.
-     - the bank's sign-off at 800 ps, the partition budget check at both
+     - the bank's sign-off at 800 ps (run 93: bank ports +20.4 and
+       +22.6 ps at both periods), the partition budget check at both
        periods
 
 Also raised and carried into the plan: the idle ratio at 1.175 GHz leaves
