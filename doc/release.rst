@@ -68,9 +68,10 @@ mission's top with the 45.99 mW of the ``btb_bank`` run. The own checks
 passed in run 93: flat timing of both levels in both modes at SS and FF at
 851 and 800 ps, the partition budgets at both periods, scan shift (16 and
 17 chains), the four-state reset, the power ratio at both clocks, the Vt
-shares, the timing classes, the spare and contract checks, the clock tree
-report, the assertions and the bank gate states; the hand-off SDC check
-was still running when run 94 began. Run 94 is the release run, ``make
+shares, the timing classes, the spare checks, the clock tree
+report, the assertions and the bank gate states, and the hand-off SDC
+check of both grades. The contract check failed on the top's supply pins
+(see below). Run 94 is the release run, ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release
 commit (*Runs*, ``release_130.rst``).
 
@@ -128,6 +129,19 @@ and FF, with the bank clock pins, gates and early term registers.
 Open in release 1.3
 ~~~~~~~~~~~~~~~~~~~
 
+* The top misses the contract with release 1.1 on its supply pins. The
+  LEF view's VDD and VSS pins are the ends of the grid's straps at the
+  die's edges: the denser M8 straps (6.08 um apart where release 1.1 and
+  1.2 had 6.4 um) end at the west and east edges at other places, and the
+  M7 straps over the banks, which the banks' grid now lays, reach the
+  bottom and top edges, where the core grid's M7 straps stopped short.
+  The 448 signal pins, their shapes, order and edges and the outline are
+  equal, and so is the bank's view. ``make check-contract`` (run 93) and
+  CI's ``check-contract-committed`` fail on it and stay in as a listed
+  miss. The chip feeds the top at its bump sites, which are unchanged, but
+  a chip grid built against the LEF view's supply pins must be built
+  again. The next layout can keep the M8 pitch of 6.4 um and stop the M7
+  straps over the banks short of the die's edges; M9 alone changes no pin.
 * The record run's tops failed their crossings check on paths that were
   not yet listed; the entry was added and run 94 judges it.
 * The top's hold slack at FF is +2.0 ps and flat hold +3.8 ps (release

@@ -50,11 +50,23 @@ Own checks of run 93, on its layouts:
   cells and 29.1% of the top's.
 * ``make timing-classes``, ``make clock-tree``, ``make scan-shift`` (16
   and 17 chains), ``make reset-x`` (0 unknown control outputs at both
-  levels), ``make check-contract``, the spare checks at both levels,
+  levels), the spare checks at both levels,
   ``make assertions`` (12 of 12 bench tests, banks stopped in the four
   states, the redirect case among them) and ``make gate-states``: PASS.
   Their bad inputs failed as they must.
-* ``make check-handoff-sdc`` had not ended when the release run began.
+* ``make check-handoff-sdc``: PASS for both grades, in both modes at
+  SS, TT and FF.
+* ``make check-contract``: FAIL on the top's supply pins, its listed miss::
+
+      FAIL pin_shapes meander_btb: 448 of 450 pins with the old shapes
+      (1770 rectangles on M1, M2, M4, M6, M7, M8); first VDD: old M8 (0 7)
+      (0.04 9), M8 (0 13.4) (0.04 15.4), ... new M7 (2.796 0)
+      (3.404 0.032), M7 (2.796 251.068) (3.404 251.1), ...
+
+  The bank's view and the top's 448 signal pins, their order and the
+  outline pass. The LEF view's supply pins are the grid's strap ends at
+  the die's edges, which the denser M8 pitch and the M7 straps over the
+  banks moved.
 
 Run 94: release
 ---------------

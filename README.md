@@ -77,7 +77,7 @@ parentheses where they are compared.
 | scan chains | 16 a bank, 17 at the top | 16 (9,870 flip-flops), 17 (44,132), spare flip-flops apart | own check `make scan-shift` |
 | control outputs unknown after reset | 0 | 0 at both levels | own check `make reset-x` |
 | die | about 1.2 to 1, frozen | 300.996 x 251.1 um, 75,580 um2 (1.199 to 1); bank 14,514 um2 | sign-off goals check |
-| pins, pin order and outline | those of release 1.1 | equal at both levels | own check `make check-contract` |
+| pins, pin order and outline | those of release 1.1 | **missed at the top**: the bank equal; the top's 448 signal pins, their order and the outline equal, but its VDD and VSS pin shapes differ (the denser M8 straps and the M7 straps over the banks reach the die's edges) | own check `make check-contract` (fails, listed below) |
 | channel between banks | at most 12 um | 11.976 um | top final DEF |
 | mutants caught, all and control | 85% and 70% | bank 30 of 30 and 20 of 20, top 28 of 30 and 19 of 20 (1.2: 29 of 30 at the top) | sign-off mutants check |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off coverage check |
@@ -113,11 +113,20 @@ violation and merged to GDS, made against 800 ps; sign-off of the four
 configurations on that one build; the bank gates' early term as a
 register, with the redirect case as a passing test; the partition budgets
 at both periods; the hand-off views of both levels with plain SDC for each
-grade; the contract with release 1.1's pins; and CI. The pending list is
-empty.
+grade; the bank's contract with release 1.1 and the top's signal pins, pin
+order and outline. The pending list is empty.
 
 Open, each written down in `doc/release.rst`:
 
+* The top's supply pins miss the contract with release 1.1: its VDD and
+  VSS pin shapes in the LEF view are the ends of the denser grid's M8
+  straps (6.08 um apart, 6.4 before) and of the M7 straps over the banks,
+  which now reach the die's bottom and top edges. Its 448 signal pins,
+  their order and the outline are equal. `make check-contract` and CI's
+  `check-contract-committed` fail on it and stay in as a listed miss; the
+  next layout keeps the M8 pitch and stops the M7 straps over the banks
+  short of the die's edges. The chip feeds the top at its bump sites,
+  which are unchanged.
 * Run 93, the record run, failed the tops' crossings check on the early
   term registers' paths from CTRL's held write data, which were not yet
   listed; the entry was added (commit d79b4dd), and run 94 judges it.
