@@ -73,7 +73,11 @@ report, the assertions and the bank gate states, and the hand-off SDC
 check of both grades. The contract check failed on the top's supply pins
 (see below). Run 94 is the release run, ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release
-commit (*Runs*, ``release_130.rst``).
+commit (*Runs*, ``release_130.rst``): SIGNOFF PASS with the release bars
+and nothing pending at ``btb_bank`` and ``btb_bank_1250`` (30 checks each,
+record 28 of 28) and at ``meander_btb`` and ``meander_btb_1250`` (31
+checks each, record 29 of 29), each top's levels check reading the bank
+run of its own grade.
 
 Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -110,6 +110,9 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 93    meander_btb  sign-off    +88.2      0           +2.0       0           0          3,384        ``release_130.rst``
 93    top, 800 ps  sign-off    +37.2      0           +2.0       0           0          3,384        ``release_130.rst``
 93    both         flat        +18.2      0           +3.8       n/a         n/a        n/a          ``release_130.rst``
+94    btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_130.rst``
+94    meander_btb  sign-off    +88.2      0           +2.0       0           0          3,384        ``release_130.rst``
+94    top, 800 ps  sign-off    +37.2      0           +2.0       0           0          3,384        ``release_130.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -266,3 +269,8 @@ in a build of its own.
 Run 93 is the record run of release 1.3 from a clean checkout: each
 level's sign-off row holds at both grades but for setup, and the "top,
 800 ps" row is ``meander_btb_1250``; the flat row is at 800 ps.
+
+Run 94 is the release run of release 1.3, ``make signoff`` with
+``--release`` on commit 507b55d from a clean checkout with an empty build
+folder: every configuration passes with the release bars, each figure
+equal to run 93's.

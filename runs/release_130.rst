@@ -77,3 +77,23 @@ folder; the layouts and hand-off views were built from commit 5568fbb,
 and the clone was brought to the release commit 507b55d, which adds the
 crossings entry and the recorded figures and changes no input of a
 layout, before the sign-off runs began.
+The clone rebuilt the top's extraction, its hand-off views and its
+hand-off SDC after the pull, since the crossings entry is in the top's
+configuration, which that extraction's stamp reads; the layouts were not
+rebuilt. Every configuration passed with the release bars, each figure
+equal to run 93's:
+
+=====================  ==============  ======  ======  ============================
+Configuration          Verdict         Checks  Record  Levels
+=====================  ==============  ======  ======  ============================
+``btb_bank``           SIGNOFF PASS    30      28/28   n/a
+``btb_bank_1250``      SIGNOFF PASS    30      28/28   n/a
+``meander_btb``        SIGNOFF PASS    31      29/29   ``btb_bank`` says PASS
+``meander_btb_1250``   SIGNOFF PASS    31      29/29   ``btb_bank_1250`` says PASS
+=====================  ==============  ======  ======  ============================
+
+The grade's top read ``build/signoff/btb_bank_1250/report.json`` for its
+levels check and counted each bank with that run's 48.62 mW; the
+mission's top read ``build/signoff/btb_bank/report.json`` and 45.99 mW.
+Nothing was pending. The bank runs took 25 minutes side by side and the
+top runs about 40 minutes.

@@ -22,8 +22,12 @@ ready cycle of a stall now opens no bank gate. The clock trees are LVT,
 and the top's grid is denser for the faster grade's current. Run 93
 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout) gave
 **SIGNOFF PASS** at both banks; both tops failed their crossings check
-alone, on paths that commit d79b4dd lists. Run 94 is the release run
-(`runs/release_130.rst`). `doc/release.rst` lists what changed and what
+alone, on paths that commit d79b4dd lists. Run 94, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit,
+gives **SIGNOFF PASS** at all four configurations with the release bars
+and nothing pending, each figure equal to run 93's; of its own checks
+the contract check fails on the top's supply pins (below), and
+`runs/release_130.rst` gives the rest. `doc/release.rst` lists what changed and what
 stays open, `runs/grade_1250.rst` the work at 800 ps.
 
 Releases 1.2 (commit aafc586, the base layers with spare cells) and 1.2.1
