@@ -97,3 +97,13 @@ levels check and counted each bank with that run's 48.62 mW; the
 mission's top read ``build/signoff/btb_bank/report.json`` and 45.99 mW.
 Nothing was pending. The bank runs took 25 minutes side by side and the
 top runs about 40 minutes.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 507b55d with an empty HOME: 24 of
+25 steps passed in 24 minutes. ``check-contract-committed`` failed on the
+top's supply pins, the listed miss of the contract check; every other
+step, the bench, mutants, flow at full size, flow gate, early runs,
+equivalence, layout checks, assertions with the redirect case and every
+bad input, passed.

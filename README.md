@@ -171,8 +171,11 @@ inputs, the partition budget check's bad inputs, the assertions on the RTL
 (the locked bench's twelve tests and the bank gate states with the
 redirect case) and the bad inputs of the assertions, the contract check on
 the committed views with its bad inputs, the spare check at both levels
-with its bad inputs, and the bank gate states' bad inputs. Its last run is
-recorded in `runs/release_130.rst`.
+with its bad inputs, and the bank gate states' bad inputs. On commit
+507b55d, in a fresh clone with an empty HOME, 24 of its 25 steps passed
+in 24 minutes, and `check-contract-committed` failed on the top's supply
+pins, the listed miss above. Later commits change only the documents and
+run records.
 
 `make signoff` rebuilds every level to GDS and its hand-off views and runs
 the whole sign-off command on `btb_bank` and `btb_bank_1250` side by side,
