@@ -77,7 +77,12 @@ commit (*Runs*, ``release_130.rst``): SIGNOFF PASS with the release bars
 and nothing pending at ``btb_bank`` and ``btb_bank_1250`` (30 checks each,
 record 28 of 28) and at ``meander_btb`` and ``meander_btb_1250`` (31
 checks each, record 29 of 29), each top's levels check reading the bank
-run of its own grade.
+run of its own grade. Its own checks passed but one: flat timing, the
+partition budgets, scan shift, the four-state reset, the power ratio at
+both clocks, the Vt shares, the timing classes, the clock tree report,
+the spare checks, the assertions, the bank gate states and the hand-off
+SDC check of both grades; the contract check failed on the top's supply
+pins, as in run 93.
 
 Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -107,3 +107,23 @@ top's supply pins, the listed miss of the contract check; every other
 step, the bench, mutants, flow at full size, flow gate, early runs,
 equivalence, layout checks, assertions with the redirect case and every
 bad input, passed.
+
+Own checks of run 94, in the release run itself, on its layouts:
+
+* ``make flat-timing``: PASS, both modes at SS and FF at 851 and 800 ps.
+* ``make partition-budgets``: PASS at both periods.
+* ``make scan-shift``: PASS, 16 chains (9,870 flip-flops) and 17 chains
+  (44,132).
+* ``make reset-x``: PASS, 0 unknown control outputs at both levels.
+* ``make checks-power``: PASS, 9.41% at 1.175 GHz and 9.24% at 1.25 GHz.
+* ``make checks-vt``, ``make timing-classes``, ``make clock-tree``, the
+  spare checks of both levels, ``make assertions``, ``make gate-states``
+  and ``make check-handoff-sdc`` for both grades: PASS, with the same
+  figures as run 93, and every bad input failed as it must.
+* ``make check-contract``: FAIL on the top's supply pins, as in run 93,
+  the listed miss; the bank and the top's signal pins, order and outline
+  pass. ``make signoff`` therefore ended with status 2.
+
+The files that the run writes again (``runs/timing_classes.rst``,
+``doc/partition_budgets.rst``, ``runs/clock_tree.rst``) equal those of
+run 93.
