@@ -36,7 +36,9 @@ rebuilt from their commits with `make signoff` in a clone of the commit,
 as are releases 1.0.1 (commit 1c8fc84) and 1.1 (commit ec4ca04). Their
 sign-off stands in their release runs, 84, 87, 49 and 81. Releases 1.0.1
 and 1.1 compare their bench with the bench locked from release 1.2 on,
-which their RTL does not pass.
+which their RTL does not pass, and a sign-off run of any of the four
+today fails its lock check, since the locked limits now hold the 1.25 GHz
+grade's files, which those commits lack.
 
 The RTL and the outline are frozen, as the specification states under
 "RTL freeze and outline", with the later changes that it lists: the
