@@ -7,13 +7,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # Rails on M1 and M2 join M5 and M6 straps in the band. M7 straps run over
 # the whole die and land on the banks' M6 straps. M8 and M9 carry power only
-# and are fed at the bumps, so the grid has no pins of its own. The current
+# and are fed at the bumps; the grid needs no pins, but the straps that end
+# at the die's edges are supply pins of the top's view all the same. The current
 # of a bank spreads from bumps 50 um apart through metal of 0.4 ohm a square,
-# so the M8 straps are as wide as M8 allows (2 um) and each rail's M8 and M9
-# straps stand as close as the wide-metal spacing of 1 um allows. A bank
-# draws 49.2 mW at 1.25 GHz where it drew 46.2 mW at 1.175 GHz, so the M8
-# pitch is 6.08 um where it was 6.4 um, and the M9 straps are 2.6 um wide
-# every 7.2 um where they were 2.2 um every 6.4 um. The banks' M6 pin straps are only
+# so the M8 straps are as wide as M8 allows (2 um), 6.4 um apart. The M8
+# straps end at the die's west and east edges, where they are supply pins of
+# the top's view, so their width, pitch and offset are those of the pins of
+# release 1.1 and stay so. A bank draws 49.2 mW at 1.25 GHz where it drew
+# 46.2 mW at 1.175 GHz, so the M9 straps, which have no pin, are 2.6 um wide
+# every 7.2 um where they were 2.2 um every 6.4 um, and the M7 straps over
+# the banks stand twice as dense (below). The banks' M6 pin straps are only
 # 0.288 um wide, so M7 straps of each rail cross them every 5.4 um, as wide
 # as the rule deck allows (0.608 um: at most 0.64 um, and no even multiple
 # of 32 nm), and placed so that the middles of the banks lie between a VDD
@@ -37,7 +40,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.608 -pitch 5.4 -offset 0.64
-set m8_pitch 6.08
+set m8_pitch 6.4
 set m9_width 2.6
 set m9_pitch 7.2
 set m9_offset 1.6
@@ -62,6 +65,81 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells btb_bank -halo 0
 add_pdn_stripe -grid banks -layer M7 -width 0.608 -pitch 2.7 -offset 1.75
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch 0.078
+
+# The banks stand in the die's corners, so the banks' grid would run its M7
+# straps to the die's south and north edges, where they would become supply
+# pins that the view of release 1.1 does not have. After the grid is made,
+# each M7 strap that reaches one of those edges ends at the outer edge of
+# its last via instead, as the straps of the core grid do.
+proc trim_grid {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set bottom [$die yMin]
+    set top [$die yMax]
+    set layer [[$block getTech] findLayer M7]
+    set trimmed 0
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        foreach wire [$net getSWires] {
+            set boxes [$wire getWires]
+            set changes {}
+            foreach box $boxes {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                    continue
+                }
+                set low [$box yMin]
+                set high [$box yMax]
+                if {$low != $bottom && $high != $top} {
+                    continue
+                }
+                set via_low {}
+                set via_high {}
+                foreach via $boxes {
+                    if {![$via isVia] || [$via xMax] <= [$box xMin] || [$via xMin] >= [$box xMax] \
+                        || [$via yMax] <= $low || [$via yMin] >= $high} {
+                        continue
+                    }
+                    lappend via_low [$via yMin]
+                    lappend via_high [$via yMax]
+                }
+                if {![llength $via_low]} {
+                    error "the $net_name M7 strap at x [$box xMin] reaches the die's edge and has no via"
+                }
+                if {$low == $bottom} {
+                    set low [tcl::mathfunc::min {*}$via_low]
+                }
+                if {$high == $top} {
+                    set high [tcl::mathfunc::max {*}$via_high]
+                }
+                if {$low == $bottom || $high == $top} {
+                    error "the $net_name M7 strap at x [$box xMin] has a via at the die's edge"
+                }
+                lappend changes [list $box $low $high]
+            }
+            foreach change $changes {
+                lassign $change box low high
+                odb::dbSBox_create $wire $layer [$box xMin] $low [$box xMax] $high [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                incr trimmed
+            }
+        }
+    }
+    # pdngen made a supply pin shape of each strap's end at the edge; those go too
+    set pins 0
+    foreach net_name {VDD VSS} {
+        foreach term [[$block findNet $net_name] getBTerms] {
+            foreach pin [$term getBPins] {
+                foreach box [$pin getBoxes] {
+                    if {[$box getTechLayer] eq $layer && ([$box yMin] == $bottom || [$box yMax] == $top)} {
+                        odb::dbBox_destroy $box
+                        incr pins
+                    }
+                }
+            }
+        }
+    }
+    puts "trim_grid: $trimmed M7 straps end at their last via short of the die's south and north edges, $pins pin shapes on M7 removed"
+}
 
 # region SRAMs
 # Their supply pins are M4 bars. The core grid would pass only one M5 strap
