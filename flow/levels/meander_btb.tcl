@@ -221,3 +221,10 @@ set input_hold_in_hand 15
 # of the nets routed again.
 set trim_hold_buffers 1
 set trim_hold_margin 12
+
+# Both modes hold scan_en at a constant, so only the ECO stage sees the slew
+# of the scan enable tree that fans out from it. The flow's extraction read
+# that tree's worst pin 5 ps under sign-off's (326 against 331 ps at SS on
+# the 320 ps limit), hence 5% in hand.
+set eco_released_ports {scan_en}
+set eco_slew_margin 5

@@ -95,4 +95,30 @@ if {[llength $removed]} {
     extract_parasitics -for_timing -ext_model_file $extraction_rules
 }
 
+# slew on the routed wires, with the modes' constants released
+# Each mode holds its static ports, scan_en among them, at a constant, and
+# the timer gives a net that carries a constant no slew. The design repairs
+# before routing therefore never see the tree that drives those ports'
+# loads, while sign-off's electrical check judges its slew all the same. A
+# level that names such ports in eco_released_ports has their constants
+# released here and the slew of the routed wires repaired with
+# eco_slew_margin percent in hand; the nets that the repair changed are
+# routed again, and the constants then return.
+if {[info exists eco_released_ports] && [llength $eco_released_ports]} {
+    unset_case_analysis [get_ports $eco_released_ports]
+    set before [net_shapes]
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin
+    detailed_placement
+    check_placement
+    set changed [unroute_changed $before]
+    puts "eco: $changed nets routed again after the slew repair"
+    global_route -end_incremental
+    if {$changed} {
+        detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+        extract_parasitics -for_timing -ext_model_file $extraction_rules
+    }
+    follow_tree
+}
+
 save_stage eco
