@@ -73,11 +73,9 @@ def configuration(level, text):
                             '[[timing.port]]\nname = ["scan_in*"]\nmodes = ["func"]\ninput_ns = [0.0, 0.1]\n\n'
                             + catch_all, "catch-all budget")
     elif level == "meander_btb":
-        text = replace_once(text, '[[macro]]\nname = "btb_bank"\n',
-                            "# Each bank copy counts with the power and verdict of the bank's run of\n"
-                            "# this grade.\n"
-                            f'[[macro]]\nname = "btb_bank"\nreport = "build/signoff/btb_bank_{GRADE}/report.json"\n',
-                            "bank macro")
+        text = replace_once(text, 'report = "build/signoff/btb_bank/report.json"\n',
+                            f'report = "build/signoff/btb_bank_{GRADE}/report.json"\n',
+                            "bank macro's report")
     else:
         fail(f"unknown level {level}")
 
