@@ -244,15 +244,20 @@ M5      0.12 um every 5.4 um, joined to the  0.12 um every 5.4 um in the band, a
 M6      0.288 um every 5.4 um, full width,   0.288 um every 10.8 um in the band, laid out
         the block's supply pins              from its middle, and every 5.4 um over the
                                              region SRAMs
-M7      none                                 0.608 um every 5.4 um over the whole die,
-                                             landing on the banks' M6 pins, and 0.544 um
-                                             every 4.32 um over the region SRAMs
-M8      none                                 2.0 um every 6.4 um, power only
-M9      none                                 2.2 um every 6.4 um, power only, fed at the
+M7      none                                 0.608 um every 5.4 um over the band,
+                                             0.608 um every 2.7 um over the banks,
+                                             landing on the banks' M6 pins and ending at
+                                             their last via short of the die's south and
+                                             north edges, and 0.544 um every 4.32 um over
+                                             the region SRAMs
+M8      none                                 2.0 um every 6.4 um, power only; the ends at
+                                             the west and east edges are the view's
+                                             supply pins, as in release 1.1
+M9      none                                 2.6 um every 7.2 um, power only, fed at the
                                              bump sites
 ======  ===================================  ==============================================
 
-The M7 straps cross the banks' M6 pin straps every 5.4 um for each rail,
+The M7 straps cross the banks' M6 pin straps every 2.7 um for each rail,
 with the middle of each bank between a VDD and a VSS strap. They are
 0.608 um wide because the rule deck allows at most 0.64 um on M7 and no even
 multiple of 32 nm.
@@ -266,17 +271,21 @@ sign-off configuration takes them as its supply sources.
 
 The static drop is shared between the levels as 1% in the bank, counted
 from its M6 pins, and 2% in the top, counted from the bump sites, with every
-SRAM at 3 mW. The SRAM power is an estimate, because their views are
+SRAM at 3 mW (3.2 mW at 1.25 GHz). The SRAM power is an estimate, because their views are
 abstract and typical only.
 
-===============  ======  ======================  ===========================================
-Level            Share   Worst drop              Source
-===============  ======  ======================  ===========================================
-``btb_bank``     1%      0.75% of VDD            sign-off IR check, whole run 36, worst at
-                                                 way 2's SRAM
-``meander_btb``  2%      1.87% of VDD,           sign-off IR check, whole run 36, worst at
-                         1.84% of VSS            the middles of ``u_bank1`` and ``u_bank2``
-===============  ======  ======================  ===========================================
+======================  ======  ======================  =========================================
+Configuration           Share   Worst drop              Source
+======================  ======  ======================  =========================================
+``btb_bank``            1%      0.78% of VDD,           sign-off IR check, record run 99, worst
+                                0.74% of VSS            at a macro clock buffer and way 2's SRAM
+``btb_bank_1250``       1%      0.83% of VDD,           same run
+                                0.78% of VSS
+``meander_btb``         2%      1.56% of VDD,           sign-off IR check, record run 99, worst
+                                1.25% of VSS            in ``u_bank1`` and ``u_bank2``
+``meander_btb_1250``    2%      1.65% of VDD,           same run
+                                1.32% of VSS
+======================  ======  ======================  =========================================
 
 Clock
 -----

@@ -864,12 +864,23 @@ above, so the checked drop bounds the full-load drop in total.
 Each SRAM row draws 38 mA from a strip 21.6 um high along the die edge, and
 that strip lies under at most one row of bump sites. The kit's M7 to M9
 have 0.4 ohm a square, so the current of a bank spreads from the bumps
-through M8 straps 2 um wide (the widest that M8 allows) and M9 straps
-2.2 um wide, at a 6.4 um pitch for each rail. The banks' M6 pin straps are
-0.288 um wide, so M7 straps of each rail, 0.608 um wide, cross them every
-5.4 um, with the middle of each bank between a VDD and a VSS strap. The top's
-drop is then 1.87%, within its 2% share, where 1.6 um straps on M8 and M9
-and M7 straps every 10.8 um gave 3.9%.
+through M8 straps 2 um wide (the widest that M8 allows) at a 6.4 um pitch
+for each rail, and M9 straps 2.6 um wide at a 7.2 um pitch. The banks' M6
+pin straps are 0.288 um wide, so M7 straps of each rail, 0.608 um wide,
+cross them every 2.7 um over the banks, where the top routes no signal on
+M7, and every 5.4 um over the band. The top's drop at 1.175 GHz was 1.87%
+in release 1.2, with M9 straps 2.2 um wide every 6.4 um and M7 straps
+every 5.4 um over the banks, where 1.6 um straps on M8 and M9 and M7
+straps every 10.8 um gave 3.9%. At 1.25 GHz a bank draws about 49 mW where
+it drew 46 mW, which would have put that grid's drop at about 1.99%; the
+wider M9 straps and the denser M7 over the banks bring it to 1.65% at
+1.25 GHz and 1.56% at 1.175 GHz (*Runs*, release 1.3).
+
+The M8 straps reach the die's west and east edges, where their ends are
+supply pins of the top's view, so their width, pitch and offset stay those
+of release 1.1. The M7 straps over the banks end at their last via short
+of the die's south and north edges, and M9 reaches no edge, so neither
+adds a pin.
 
 Threshold voltages and idle power
 ---------------------------------
