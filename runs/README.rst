@@ -113,6 +113,17 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 94    btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_130.rst``
 94    meander_btb  sign-off    +88.2      0           +2.0       0           0          3,384        ``release_130.rst``
 94    top, 800 ps  sign-off    +37.2      0           +2.0       0           0          3,384        ``release_130.rst``
+95    meander_btb  sign-off    +78.3      0           +1.1       n/a         0          n/a          ``release_130.rst``
+95    top, 800 ps  sign-off    +27.3      0           +1.1       n/a         n/a        n/a          ``release_130.rst``
+96    btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_130.rst``
+96    meander_btb  sign-off    n/a        n/a         n/a        n/a         n/a        n/a          ``release_130.rst``
+97    meander_btb  sign-off    +81.2      0           +1.1       n/a         n/a        n/a          ``release_130.rst``
+97    top, 800 ps  sign-off    +30.2      0           +1.1       n/a         n/a        n/a          ``release_130.rst``
+98    btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_130.rst``
+99    btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_130.rst``
+99    meander_btb  sign-off    +81.2      0           +1.1       0           0          3,389        ``release_130.rst``
+99    top, 800 ps  sign-off    +30.2      0           +1.1       0           0          3,389        ``release_130.rst``
+99    both         flat        +18.2      0           +4.7       n/a         n/a        n/a          ``release_130.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -266,11 +277,22 @@ own timing at the stage named, and in the flat rows the sign-off command's
 extraction read by ``make timing-classes``. Run 88 is release 1.2's RTL
 in a build of its own.
 
-Run 93 is the record run of release 1.3 from a clean checkout: each
+Run 93 is the record run of the first cut of release 1.3 from a clean checkout: each
 level's sign-off row holds at both grades but for setup, and the "top,
 800 ps" row is ``meander_btb_1250``; the flat row is at 800 ps.
 
-Run 94 is the release run of release 1.3, ``make signoff`` with
+Run 94 is the release run of the first cut of release 1.3, ``make signoff`` with
 ``--release`` on commit 507b55d from a clean checkout with an empty build
 folder: every configuration passes with the release bars, each figure
 equal to run 93's.
+
+Runs 95 to 97 are the sign-off command's checks alone on working builds
+of the top laid out again with release 1.1's supply pins: in run 95 ir,
+slack, grid, lvs and drc, in run 97 electrical and slack after the scan
+enable tree's repair at the ECO stage. Run 96 is a record run of commit
+f2635e1 that failed both tops' electrical check on that tree's slew; its
+banks passed. Run 98 is a record run of commit 305e1a5, stopped after
+both banks passed and each top had passed 26 checks, since the mission's
+top counted the banks with the grade's bank run's power. Run 99 is the
+record run of the second cut of release 1.3 (commit 04424ef): every
+configuration passes; its flat row is at 800 ps.
