@@ -421,22 +421,23 @@ limits were found correct as written.
      - Covered by
    * - DR-31
      - On one build, the sign-off command counts each bank copy at the
-       top with the power of the bank run under ``build/signoff``, which
-       is the 851 ps run unless the top's macro names another report, and
-       takes that run's verdict for its levels check. At 1.25 GHz a bank
+       top with the power of a bank run under ``build/signoff`` unless the
+       top's macro names a report, and takes that run's verdict for its
+       levels check; with both bank runs of one build there, it may take
+       either (run 98 took the 800 ps run for the mission's top). At 1.25 GHz a bank
        draws about 49.2 mW (3.94 mW of cells, 19.68 mW of SRAM Liberty
        power and eight SRAM adders of 3.2 mW) against 46.2 mW, so the
        top's drop would be about 1.99% while the check counted 1.88%, and
        a drop up to about 2.1% would pass.
      - high
-     - The grade's top configuration names the grade's bank report for
+     - Each top's configuration names its own grade's bank report for
        its bank macro, and each grade's design description gives its
        bench and power runs its own period. The top's grid is denser from
        the first layout, and the drop is given at both clocks.
-     - the grade's top sign-off reading the grade's bank report (run 93's
-       log: each bank counts with the 48.62 mW of its own run, against
-       45.99 mW at 851 ps), and its IR figure at 1.25 GHz beside the
-       851 ps one (1.62% and 1.54%, run 93)
+     - each top's sign-off reading its own grade's bank report (run 99's
+       logs: each bank counts with the 48.62 mW of its own run at 800 ps
+       and with the 45.99 mW at 851 ps), and the top's IR figure at
+       1.25 GHz beside the 851 ps one (1.65% and 1.56%, run 99)
    * - DR-32
      - Budgets scaled from the 70% rule give the bank 240 ps at 800 ps
        where it has 255 ps at 851 ps: release 1.2's bank then fails its
@@ -448,9 +449,9 @@ limits were found correct as written.
      - The 800 ps budgets come from the measured shares: the bank keeps
        255 ps, the top takes the rest, and the bank's scan inputs get a
        token budget in ``func`` as the top's do. The 851 ps budgets stay.
-     - the bank's sign-off at 800 ps (run 93: bank ports +20.4 and
-       +22.6 ps at both periods), the partition budget check at both
-       periods
+     - the bank's sign-off at 800 ps (runs 93 and 99: bank ports +20.4
+       and +22.6 ps at both periods), the partition budget check at both
+       periods (run 99)
 
 Also raised and carried into the plan: the idle ratio at 1.175 GHz leaves
 room for about 2.4 mW more leakage at SS, about what 32% SLVT adds, so the
