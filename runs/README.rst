@@ -124,6 +124,10 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 99    meander_btb  sign-off    +81.2      0           +1.1       0           0          3,389        ``release_130.rst``
 99    top, 800 ps  sign-off    +30.2      0           +1.1       0           0          3,389        ``release_130.rst``
 99    both         flat        +18.2      0           +4.7       n/a         n/a        n/a          ``release_130.rst``
+100   btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_130.rst``
+100   meander_btb  sign-off    +81.2      0           +1.1       0           0          3,389        ``release_130.rst``
+100   top, 800 ps  sign-off    +30.2      0           +1.1       0           0          3,389        ``release_130.rst``
+100   both         flat        +18.2      0           +4.7       n/a         n/a        n/a          ``release_130.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -295,4 +299,7 @@ banks passed. Run 98 is a record run of commit 305e1a5, stopped after
 both banks passed and each top had passed 26 checks, since the mission's
 top counted the banks with the grade's bank run's power. Run 99 is the
 record run of the second cut of release 1.3 (commit 04424ef): every
-configuration passes; its flat row is at 800 ps.
+configuration passes; its flat row is at 800 ps. Run 100 is the release
+run of commit f35f547 from a clean checkout: every configuration passes
+with the release bars, each figure equal to run 99's, and so do its own
+checks.

@@ -278,3 +278,59 @@ Own checks of run 99, on its layouts:
   every bad input failed as it must. The files that the run writes again
   (``runs/timing_classes.rst``, ``doc/partition_budgets.rst``,
   ``runs/clock_tree.rst``) take the top's new figures.
+
+Run 100: release run of commit f35f547
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j3 signoff SIGNOFF_FLAGS=--release`` in a clean clone of the
+release commit f35f547 inside the project's folder. Its build folder was
+laid out in that clone from commit 305e1a5 with an empty build folder
+(``make handoff``), and the clone was brought to 04424ef, which rebuilt
+the mission's top's extraction and hand-off views, and then to f35f547,
+which adds the recorded figures and changes no input of a layout, before
+the sign-off runs began. Every configuration passed with the release
+bars and nothing pending:
+
+=====================  ==============  ======  ======  ============================
+Configuration          Verdict         Checks  Record  Levels
+=====================  ==============  ======  ======  ============================
+``btb_bank``           SIGNOFF PASS    30      28/28   n/a
+``btb_bank_1250``      SIGNOFF PASS    30      28/28   n/a
+``meander_btb``        SIGNOFF PASS    31      29/29   ``btb_bank`` says PASS
+``meander_btb_1250``   SIGNOFF PASS    31      29/29   ``btb_bank_1250`` says PASS
+=====================  ==============  ======  ======  ============================
+
+The mission's top counted each bank with the 45.99 mW of the
+``btb_bank`` run and the grade's top with the 48.62 mW of the
+``btb_bank_1250`` run. The bank runs took 36 minutes side by side and the
+top runs 56 minutes; CI of commit 8304e98 ran beside the last 10
+minutes of the bank runs and the first 20 of the top runs.
+
+Own checks of run 100, in the release run itself, on its layouts, with
+the figures of run 99:
+
+* ``make flat-timing``: PASS, both modes at SS and FF at 851 and 800 ps
+  (setup +46.4 and +18.2 ps, hold +4.7 ps at FF).
+* ``make partition-budgets``: PASS at both periods, 7 of 7 groups.
+* ``make scan-shift``: PASS, 16 chains (9,870 flip-flops) and 17 chains
+  (44,132).
+* ``make reset-x``: PASS, 0 unknown control outputs at both levels.
+* ``make checks-power``: PASS, 9.54% at 1.175 GHz and 9.35% at 1.25 GHz.
+* ``make check-contract``: PASS at both levels against release 1.1's
+  views.
+* ``make checks-vt``, ``make timing-classes``, ``make clock-tree``, the
+  spare checks of both levels, ``make assertions``, ``make gate-states``
+  and ``make check-handoff-sdc`` for both grades: PASS, and every bad
+  input failed as it must. ``make signoff`` ended with no error.
+
+The files that the run writes again (``runs/timing_classes.rst``,
+``doc/partition_budgets.rst``, ``runs/clock_tree.rst``) equal those of
+run 99, committed after the release commit; the clone had no other
+change.
+
+CI
+~~
+
+``.ci/run`` in a fresh clone of commit 8304e98, which follows the release
+commit with run records and documents only, with an empty HOME: 25 of 25
+steps passed in 30 minutes, ``check-contract-committed`` among them.
