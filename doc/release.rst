@@ -4,7 +4,7 @@ Meander-BTB releases
 Release 1.3
 -----------
 
-Release 1.3 of Meander-BTB is commit 507b55d. It adds a 1.25 GHz grade
+Release 1.3 of Meander-BTB is commit f35f547. It adds a 1.25 GHz grade
 (800 ps) beside the mission's 1.175 GHz (851 ps) on new base layers of
 both levels: one layout of each level, made against 800 ps, is judged by
 ``btb_bank`` and ``meander_btb`` with the specification's limits at 851 ps
@@ -38,10 +38,18 @@ idle limits.
   layout (*Runs*, ``grade_1250.rst``).
 * Both levels are laid out again against 800 ps with LVT clock trees,
   which cut the variation that the tree's depth charges to every port
-  path; the early term registers fixed beside their gates; the top's M8
-  and M9 straps denser and its M7 straps over the banks twice as dense;
-  and the bank's setup repair on routed wires limited to a few cells at a
-  time.
+  path; the early term registers fixed beside their gates; the top's M9
+  straps wider and its M7 straps over the banks twice as dense, with the
+  M8 straps of release 1.1 and the M7 straps over the banks ending short
+  of the die's south and north edges, so that the top's supply pins stay
+  those of release 1.1; and the bank's setup repair on routed wires
+  limited to a few cells at a time.
+* The ECO stage of the top releases the constant on ``scan_en`` and
+  repairs the scan enable tree's slew on the routed wires, which the
+  flow's timing cannot see while both modes hold that port constant.
+* Each top's configuration names the bank run whose power and verdict it
+  takes: ``btb_bank`` for ``meander_btb`` and ``btb_bank_1250`` for
+  ``meander_btb_1250``.
 * Release 1.2.1's configuration, patch, change script and views leave
   main. The metal-only stages stay in the flow for the next fix on these
   layouts (``eco/eco.mk``).
@@ -54,35 +62,41 @@ idle limits.
 Sign-off of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 93 built both levels from a clean checkout of commit 49c2c7d with
-``make signoff SIGNOFF_FLAGS=--record``. ``btb_bank`` and
-``btb_bank_1250`` gave SIGNOFF PASS (29 checks each, with the figures
-written to ``runs/signoff.csv``). ``meander_btb`` and ``meander_btb_1250``
-passed 29 checks and failed one, crossings: 24 paths from the AHB side's
-held address, direction and write data to the new early term registers,
-which take the predictor bit that a CTRL write loads, had no entry.
-Commit d79b4dd lists them with the held-bus crossing into CTRL, and the
-check then passes alone on the same build. The grade's top counted each
-bank with the 48.62 mW of the ``btb_bank_1250`` run (its log), the
-mission's top with the 45.99 mW of the ``btb_bank`` run. The own checks
-passed in run 93: flat timing of both levels in both modes at SS and FF at
-851 and 800 ps, the partition budgets at both periods, scan shift (16 and
-17 chains), the four-state reset, the power ratio at both clocks, the Vt
-shares, the timing classes, the spare checks, the clock tree
-report, the assertions and the bank gate states, and the hand-off SDC
-check of both grades. The contract check failed on the top's supply pins
-(see below). Run 94 is the release run, ``make
-signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release
-commit (*Runs*, ``release_130.rst``): SIGNOFF PASS with the release bars
-and nothing pending at ``btb_bank`` and ``btb_bank_1250`` (30 checks each,
-record 28 of 28) and at ``meander_btb`` and ``meander_btb_1250`` (31
-checks each, record 29 of 29), each top's levels check reading the bank
-run of its own grade. Its own checks passed but one: flat timing, the
-partition budgets, scan shift, the four-state reset, the power ratio at
-both clocks, the Vt shares, the timing classes, the clock tree report,
-the spare checks, the assertions, the bank gate states and the hand-off
-SDC check of both grades; the contract check failed on the top's supply
-pins, as in run 93.
+Run 99 judged both levels from a clean checkout of commit 04424ef with
+``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS at ``btb_bank`` and
+``btb_bank_1250`` (29 checks each) and at ``meander_btb`` and
+``meander_btb_1250`` (30 checks each), with the figures written to
+``runs/signoff.csv`` (commit f35f547). The grade's top counted each bank
+with the 48.62 mW of the ``btb_bank_1250`` run and the mission's top with
+the 45.99 mW of the ``btb_bank`` run (their logs). The own checks passed
+in run 99: flat timing of both levels in both modes at SS and FF at 851
+and 800 ps, the partition budgets at both periods, scan shift (16 and 17
+chains), the four-state reset, the power ratio at both clocks, the Vt
+shares, the timing classes, the spare checks, the contract check with
+release 1.1 at both levels, the clock tree report, the assertions and the
+bank gate states, and the hand-off SDC check of both grades. Run 100 is the
+release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of the release commit f35f547 (*Runs*, ``release_130.rst``):
+SIGNOFF PASS with the release bars and nothing pending at ``btb_bank`` and
+``btb_bank_1250`` (30 checks each, record 28 of 28) and at ``meander_btb``
+and ``meander_btb_1250`` (31 checks each, record 29 of 29), each top's
+levels check reading the bank run of its own grade, every figure equal to
+run 99's. Its own checks all passed, the contract check with release 1.1
+among them.
+
+A first cut of release 1.3, commit 507b55d, signed off all four
+configurations in its release run (run 94, after its record run 93 had
+failed the tops' crossings check on paths that were not yet listed), but
+its top missed the contract with release 1.1 on its supply pins: the
+denser M8 straps (6.08 um apart) and the M7 straps over the banks reached
+the die's edges at other places. The top was laid out again with release
+1.1's M8 straps and the M7 straps over the banks ending at their last via
+(run 95), and a record run of that layout (run 96) failed the tops'
+electrical check on five scan enable pins at 331 ps against 320 ps, which
+the ECO stage now repairs (run 97). A record run of that layout (run 98)
+was stopped when the mission's top counted the banks with the grade's
+bank run's power, which its configuration now names (*Runs*,
+``release_130.rst``).
 
 Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -90,37 +104,37 @@ Release 1.3 against release 1.2
 Release 1.2's figures are those of its record run (run 83) at 851 ps and,
 at 800 ps, of run 88, release 1.2's RTL through the flow as it stood at
 800 ps (flow and extraction figures, not a sign-off run). Release 1.3's
-figures are run 93's. Slacks are at SS for setup and FF for hold, mode
+figures are run 99's. Slacks are at SS for setup and FF for hold, mode
 ``func``, in ps.
 
 ==========================================  ====================  ====================  ====================
 Item                                        1.2 at 851 ps         1.3 at 851 ps         1.3 at 800 ps
 ==========================================  ====================  ====================  ====================
 bank setup, hold                            +11.5, +13.3          +8.9, +12.1           +8.9, +12.1
-top setup, hold                             +42.5, +4.3           +88.2, +2.0           +37.2, +2.0
-flat setup, hold                            +38.4, +4.4           +67.8, +3.8           +18.2, +3.8
-bank gate enables (flat)                    +110.4 to +147.7      +238.5                +187.5
-zero-bubble loop (flat)                     not classed           +94.4                 +43.4
-crossbar request, response (flat)           not classed           +208.1, +190.4        +157.1, +139.4
+top setup, hold                             +42.5, +4.3           +81.2, +1.1           +30.2, +1.1
+flat setup, hold                            +38.4, +4.4           +46.4, +4.7           +18.2, +4.7
+bank gate enables (flat)                    +110.4 to +147.7      +219.2                +168.2
+zero-bubble loop (flat)                     not classed           +91.6                 +40.6
+crossbar request, response (flat)           not classed           +197.9, +177.4        +146.9, +126.4
 first-level read selection (flat)           not classed           +69.2                 +18.2
-SRAM paths (flat)                           not classed           +92.5                 +41.5
-top ports to registers (flat)               not classed           +82.0                 +31.0
+SRAM paths (flat)                           not classed           +96.6                 +45.6
+top ports to registers (flat)               not classed           +80.1                 +29.1
 bank port inputs, outputs (bank alone)      not classed           +20.4, +22.6          +20.4, +22.6
 bank static scan inputs (bank alone)        +11.4                 +9.5                  +9.5
-LVT share, bank and top                     not given             12.1%, 29.1%          same layout
+LVT share, bank and top                     not given             12.1%, 30.1%          same layout
 SLVT share                                  0%                    0%                    same layout
-leakage at SS, bank and top (sign-off)      1.158, 0.329 mW       1.204, 0.371 mW       same layout
-leakage at SS, whole, idle span (own)       0.635 mW              0.899 mW              0.899 mW
-full and idle standard-cell power (own)     30.880, 2.618 mW      29.670, 2.793 mW      31.500, 2.910 mW
-idle to full ratio (own)                    8.48%                 9.41%                 9.24%
-static IR drop, bank and top                0.75%, 1.87%          0.78%, 1.54%          0.83%, 1.62%
-bank and top power with SRAMs (sign-off)    46.23, 203.00 mW      45.99, 202.18 mW      48.62, 214.01 mW
-hold buffers, bank and top                  1,541, 2,126          1,366, 1,550          same layout
-cells placed, bank and top                  28,699, 20,718        28,129, 20,377        same layout
+leakage at SS, bank and top (sign-off)      1.158, 0.329 mW       1.204, 0.376 mW       same layout
+leakage at SS, whole, idle span (own)       0.635 mW              0.904 mW              0.904 mW
+full and idle standard-cell power (own)     30.880, 2.618 mW      29.700, 2.832 mW      31.540, 2.949 mW
+idle to full ratio (own)                    8.48%                 9.54%                 9.35%
+static IR drop, bank and top                0.75%, 1.87%          0.78%, 1.56%          0.83%, 1.65%
+bank and top power with SRAMs (sign-off)    46.23, 203.00 mW      45.99, 202.21 mW      48.62, 214.04 mW
+hold buffers, bank and top                  1,541, 2,126          1,366, 1,503          same layout
+cells placed, bank and top                  28,699, 20,718        28,129, 20,161        same layout
 spare cells, bank and top                   608, 475              608, 475              same layout
-wire length, bank and top                   412,537, 279,664 um   423,758, 276,210 um   same layout
-clock insertion, bank and top registers     304, 505 ps           229, 409 ps           same layout
-clock skew, bank and top registers          40.6, 32.6 ps         45.6, 24.3 ps         same layout
+wire length, bank and top                   412,537, 279,664 um   423,758, 277,410 um   same layout
+clock insertion, bank and top registers     304, 505 ps           229, 385 ps           same layout
+clock skew, bank and top registers          40.6, 32.6 ps         45.6, 36.2 ps         same layout
 ==========================================  ====================  ====================  ====================
 
 At 800 ps release 1.2's layout, with the constraints at 800 ps, gave +2.4
@@ -129,33 +143,28 @@ flat classes at 851 and 800 ps differ by the 51 ps between the periods,
 except where a path's budget is fixed in picoseconds (the bank's ports and
 scan inputs). The own power check's figures are standard cells at SS, each
 bank copy from its own activity in the sustained workload. The grade costs
-0.264 mW of leakage over release 1.2 (0.899 against 0.635 mW), mostly in
+0.269 mW of leakage over release 1.2 (0.904 against 0.635 mW), mostly in
 the LVT cells and clock buffers; the idle ratio at 1.175 GHz, the larger
-of the two, is 9.41% against its 15%. The clock figures are the sign-off
+of the two, is 9.54% against its 15%. The clock figures are the sign-off
 command's at SS; ``runs/clock_tree.rst`` gives the project's own, at SS
 and FF, with the bank clock pins, gates and early term registers.
 
 Open in release 1.3
 ~~~~~~~~~~~~~~~~~~~
 
-* The top misses the contract with release 1.1 on its supply pins. The
-  LEF view's VDD and VSS pins are the ends of the grid's straps at the
-  die's edges: the denser M8 straps (6.08 um apart where release 1.1 and
-  1.2 had 6.4 um) end at the west and east edges at other places, and the
-  M7 straps over the banks, which the banks' grid now lays, reach the
-  bottom and top edges, where the core grid's M7 straps stopped short.
-  The 448 signal pins, their shapes, order and edges and the outline are
-  equal, and so is the bank's view. ``make check-contract`` (run 93) and
-  CI's ``check-contract-committed`` fail on it and stay in as a listed
-  miss. The chip feeds the top at its bump sites, which are unchanged, but
-  a chip grid built against the LEF view's supply pins must be built
-  again. The next layout can keep the M8 pitch of 6.4 um and stop the M7
-  straps over the banks short of the die's edges; M9 alone changes no pin.
-* The record run's tops failed their crossings check on paths that were
-  not yet listed; the entry was added and run 94 judges it.
-* The top's hold slack at FF is +2.0 ps and flat hold +3.8 ps (release
-  1.2: +4.3 and +4.4 ps), on the training inputs; the top's hold repair
-  works at its need, and nothing is kept in hand beyond its margin.
+* The top's hold slack at FF is +1.1 ps (release 1.2: +4.3 ps), with the
+  banks timed by their hand-off views; flat hold is +4.7 ps (release 1.2:
+  +4.4 ps). The
+  top's hold repair works at its need, and nothing is kept in hand beyond
+  its margin.
+* Both modes hold ``scan_en`` at a constant, and the timer gives a net
+  that carries a constant no slew, so the flow's design repairs do not
+  see the scan enable tree's slew. The ECO stage releases the constant on
+  the routed top, repairs that tree with 5% in hand and restores it
+  (``eco_released_ports``); the sign-off command's electrical check,
+  which judges the tree's real slew, passes after it (worst 251 ps at SS
+  in run 97, against 320 ps). A tree that needs more than the ECO stage can place
+  would be seen only there.
 * The top catches 28 of 30 mutants (19 of 20 in control logic) where
   release 1.2 caught 29 of 30; the draw moved with the RTL. The new
   survivor holds the predictor bit's next value at 1 in reset, which

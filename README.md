@@ -11,7 +11,7 @@ port complete the top level (`meander_btb`).
 
 ![Assembled layout of the top level with the contents of its four bank copies](doc/images/meander_btb_assembled_small.png)
 
-**Release 1.3** is commit 507b55d. It adds a 1.25 GHz grade (800 ps)
+**Release 1.3** is commit f35f547. It adds a 1.25 GHz grade (800 ps)
 beside the mission's 1.175 GHz on new base layers of both levels: one
 layout of each level, made against 800 ps, is judged by `btb_bank` and
 `meander_btb` with the specification's limits at 851 ps and by
@@ -19,16 +19,19 @@ layout of each level, made against 800 ps, is judged by `btb_bank` and
 The RTL takes release 1.2.1's fix as a register for each bank gate's early
 term, which also closes its listed miss: a front-end redirect in the one
 ready cycle of a stall now opens no bank gate. The clock trees are LVT,
-and the top's grid is denser for the faster grade's current. Run 93
-(`make signoff SIGNOFF_FLAGS=--record` from a clean checkout) gave
-**SIGNOFF PASS** at both banks; both tops failed their crossings check
-alone, on paths that commit d79b4dd lists. Run 94, `make signoff
+and the top's grid is denser for the faster grade's current while its
+supply pins stay those of release 1.1. Run 99 (`make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout) gave **SIGNOFF PASS** at
+all four configurations, and run 100, `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of the release commit,
-gives **SIGNOFF PASS** at all four configurations with the release bars
-and nothing pending, each figure equal to run 93's; of its own checks
-the contract check fails on the top's supply pins (below), and
-`runs/release_130.rst` gives the rest. `doc/release.rst` lists what changed and what
-stays open, `runs/grade_1250.rst` the work at 800 ps.
+gave **SIGNOFF PASS** at all four configurations with the release bars
+and nothing pending, each figure equal to run 99's, and every own check
+passed in that run, the contract check with release 1.1 among them.
+`runs/release_130.rst` gives both runs and the first cut of
+release 1.3 (commit 507b55d, runs 93 and 94), whose top missed the
+contract with release 1.1 on its supply pins. `doc/release.rst` lists
+what changed and what stays open, `runs/grade_1250.rst` the work at
+800 ps.
 
 Releases 1.2 (commit aafc586, the base layers with spare cells) and 1.2.1
 (commit 1d1d09d, release 1.2's top fixed in metal on its spares) are
@@ -52,8 +55,10 @@ and the size limit is twice the planned size.
 
 ## Targets and results
 
-Figures come from run 93, the record run of release 1.3 from a clean
-checkout (`build/signoff/<configuration>` and the own checks after them).
+Figures come from run 99, the record run of release 1.3 from a clean
+checkout of commit 04424ef (`build/signoff/<configuration>` and the own
+checks after them); run 100, the release run of commit f35f547, repeats
+them.
 Where a figure differs between the grades, the 851 ps figure comes first
 and the 800 ps figure second; release 1.2's figures (run 83) follow in
 parentheses where they are compared.
@@ -66,24 +71,24 @@ parentheses where they are compared.
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 at both levels and grades | sign-off bench and gatesim checks |
 | bank setup slack, SS | at least 0 | +8.9 ps / +8.9 ps (1.2: +11.5 ps at 851) | bank sign-off slack check |
 | bank hold slack | at least 0 | +12.1 ps FF, +20.9 ps SS (1.2: +13.3 ps FF) | same |
-| top setup slack, SS | at least 0 | +88.2 ps / +37.2 ps (1.2: +42.5 ps at 851) | top sign-off slack check, banks timed with their hand-off views |
-| top hold slack, FF | at least 0 | +2.0 ps (1.2: +4.3 ps) | same |
-| flat setup and hold slack, both modes, SS and FF | at least 0 | +67.8 ps / +18.2 ps SS, +3.8 ps FF at both (1.2: +38.4 ps, +4.4 ps at 851) | own check `make flat-timing` at both periods |
+| top setup slack, SS | at least 0 | +81.2 ps / +30.2 ps (1.2: +42.5 ps at 851) | top sign-off slack check, banks timed with their hand-off views |
+| top hold slack, FF | at least 0 | +1.1 ps (1.2: +4.3 ps) | same |
+| flat setup and hold slack, both modes, SS and FF | at least 0 | +46.4 ps / +18.2 ps SS, +4.7 ps FF at both (1.2: +38.4 ps, +4.4 ps at 851) | own check `make flat-timing` at both periods |
 | bank port-register skew | within 42.5 ps | 18.7 ps (1.2: 20.9 ps) | bank sign-off clocks check |
-| bank port minimum delays kept by the top | every group at or below its derived figure, at both periods | 7 of 7 groups at 851 and 800 ps; the top gives at least 51.9 ps behind the responses (derived 40), 55.1 ps behind `trn_done` and 53.3 ps behind `sts_sweep` (derived 40) | own check `make partition-budgets` |
-| worst slack of each path class, both grades | at least 0 | every class positive at both periods; gate enables +187.5 ps, loop +43.4 ps, first-level selection +18.2 ps at 800 ps flat (`doc/release.rst`) | own check `make timing-classes` (`runs/timing_classes.rst`) |
-| insertion delay and skew of `clk` | as built | bank 229.0 ps mean, 45.6 ps skew (23.4 ps at port registers); top registers 408.6 ps, 22.5 ps (20.5 ps); SS | own check `make clock-tree` (`runs/clock_tree.rst`) |
-| static IR drop | 1% bank, 2% top (3% in all) | bank 0.78% / 0.83%, top 1.54% / 1.62% (1.2: 0.75%, 1.87% at 851) | sign-off IR checks, top fed at the bump sites |
-| idle to full standard-cell power | at most 15% at both clocks | 9.41% (2.793 of 29.670 mW) / 9.24% (2.910 of 31.500 mW) (1.2: 8.48% at 1.175 GHz) | own check `make checks-power` at both clocks, each bank copy from its own activity, SS |
-| SLVT share | at most 32% | 0% at both levels; LVT 12.1% of the bank's cells, 29.1% of the top's | own check `make checks-vt` |
-| leakage at SS | counted against the idle ratio | bank 1.204 mW (1.2: 1.158), top 0.371 mW (1.2: 0.329) | sign-off power check |
+| bank port minimum delays kept by the top | every group at or below its derived figure, at both periods | 7 of 7 groups at 851 and 800 ps; the top gives at least 50.2 ps behind the responses (derived 40), 57.2 ps behind `trn_done` and 61.5 ps behind `sts_sweep` (derived 45) | own check `make partition-budgets` |
+| worst slack of each path class, both grades | at least 0 | every class positive at both periods; gate enables +168.2 ps, loop +40.6 ps, first-level selection +18.2 ps at 800 ps flat (`doc/release.rst`) | own check `make timing-classes` (`runs/timing_classes.rst`) |
+| insertion delay and skew of `clk` | as built | bank 229.0 ps mean, 45.6 ps skew (23.4 ps at port registers); top registers 385.2 ps, 21.6 ps (21.2 ps); SS | own check `make clock-tree` (`runs/clock_tree.rst`) |
+| static IR drop | 1% bank, 2% top (3% in all) | bank 0.78% / 0.83%, top 1.56% / 1.65% (1.2: 0.75%, 1.87% at 851) | sign-off IR checks, top fed at the bump sites |
+| idle to full standard-cell power | at most 15% at both clocks | 9.54% (2.832 of 29.700 mW) / 9.35% (2.949 of 31.540 mW) (1.2: 8.48% at 1.175 GHz) | own check `make checks-power` at both clocks, each bank copy from its own activity, SS |
+| SLVT share | at most 32% | 0% at both levels; LVT 12.1% of the bank's cells, 30.1% of the top's | own check `make checks-vt` |
+| leakage at SS | counted against the idle ratio | bank 1.204 mW (1.2: 1.158), top 0.376 mW (1.2: 0.329) | sign-off power check |
 | bank utilization | 62% | 62.8% with spares | sign-off placement check |
 | spare cells | about 2% of placed cells, every group within its pitch | 608 in a bank, 475 at the top | own checks `make <level>-check-spares` |
 | bank clocks while fetch is ready with no lookup | stopped | 0 edges a bank after reset, with the predictor disabled, in idle and after a front-end redirect in the ready cycle of a stall; every cycle with the table disabled and at full load | own checks `make assertions`, `make gate-states` |
 | scan chains | 16 a bank, 17 at the top | 16 (9,870 flip-flops), 17 (44,132), spare flip-flops apart | own check `make scan-shift` |
 | control outputs unknown after reset | 0 | 0 at both levels | own check `make reset-x` |
 | die | about 1.2 to 1, frozen | 300.996 x 251.1 um, 75,580 um2 (1.199 to 1); bank 14,514 um2 | sign-off goals check |
-| pins, pin order and outline | those of release 1.1 | **missed at the top**: the bank equal; the top's 448 signal pins, their order and the outline equal, but its VDD and VSS pin shapes differ (the denser M8 straps and the M7 straps over the banks reach the die's edges) | own check `make check-contract` (fails, listed below) |
+| pins, pin order and outline | those of release 1.1 | equal at both levels: the bank's view, the top's 448 signal pins, their order, its VDD and VSS pin shapes and the outline | own check `make check-contract` |
 | channel between banks | at most 12 um | 11.976 um | top final DEF |
 | mutants caught, all and control | 85% and 70% | bank 30 of 30 and 20 of 20, top 28 of 30 and 19 of 20 (1.2: 29 of 30 at the top) | sign-off mutants check |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off coverage check |
@@ -94,19 +99,19 @@ parentheses where they are compared.
 Every bank is equal, so the round trips are the same for each bank by
 construction; the bench measures them at the ports for each bank.
 
-Release 1.3 against release 1.2 (run 93 and run 83, at 851 ps unless
+Release 1.3 against release 1.2 (run 99 and run 83, at 851 ps unless
 marked):
 
 | Item | 1.2 | 1.3 |
 |---|---|---|
 | clock tree, bank: insertion, skew | 304 ps, 40.6 ps | 229 ps, 45.6 ps |
-| clock tree, top registers: insertion, skew | 505 ps, 32.6 ps | 409 ps, 24.3 ps |
-| cells placed, bank and top | 28,699, 20,718 | 28,129, 20,377 |
-| standard-cell area, bank and top | 6,105, 3,414 um2 | 6,034, 3,384 um2 |
-| hold buffers, bank and top | 1,541, 2,126 | 1,366, 1,550 |
-| wire length, bank and top | 412,537, 279,664 um | 423,758, 276,210 um |
+| clock tree, top registers: insertion, skew | 505 ps, 32.6 ps | 385 ps, 36.2 ps |
+| cells placed, bank and top | 28,699, 20,718 | 28,129, 20,161 |
+| standard-cell area, bank and top | 6,105, 3,414 um2 | 6,034, 3,389 um2 |
+| hold buffers, bank and top | 1,541, 2,126 | 1,366, 1,503 |
+| wire length, bank and top | 412,537, 279,664 um | 423,758, 277,410 um |
 | bank power, 851 / 800 ps | 46.23 mW at 851 | 45.99 / 48.62 mW |
-| top power with the banks, 851 / 800 ps | 203.00 mW at 851 | 202.18 / 214.01 mW |
+| top power with the banks, 851 / 800 ps | 203.00 mW at 851 | 202.21 / 214.04 mW |
 | bank clocks after a redirect in the ready cycle of a stall | every bank clocked | stopped |
 
 ## Closed and open
@@ -119,25 +124,17 @@ violation and merged to GDS, made against 800 ps; sign-off of the four
 configurations on that one build; the bank gates' early term as a
 register, with the redirect case as a passing test; the partition budgets
 at both periods; the hand-off views of both levels with plain SDC for each
-grade; the bank's contract with release 1.1 and the top's signal pins, pin
-order and outline. The pending list is empty.
+grade; the contract with release 1.1 at both levels: pins, pin order,
+supply pin shapes and outline. The pending list is empty.
 
 Open, each written down in `doc/release.rst`:
 
-* The top's supply pins miss the contract with release 1.1: its VDD and
-  VSS pin shapes in the LEF view are the ends of the denser grid's M8
-  straps (6.08 um apart, 6.4 before) and of the M7 straps over the banks,
-  which now reach the die's bottom and top edges. Its 448 signal pins,
-  their order and the outline are equal. `make check-contract` and CI's
-  `check-contract-committed` fail on it and stay in as a listed miss; the
-  next layout keeps the M8 pitch and stops the M7 straps over the banks
-  short of the die's edges. The chip feeds the top at its bump sites,
-  which are unchanged.
-* Run 93, the record run, failed the tops' crossings check on the early
-  term registers' paths from CTRL's held write data, which were not yet
-  listed; the entry was added (commit d79b4dd), and run 94 judges it.
-* The top's hold slack at FF is +2.0 ps, below release 1.2's +4.3 ps; the
-  top's hold repair works at its need.
+* The top's hold slack at FF is +1.1 ps, below release 1.2's +4.3 ps;
+  the top's hold repair works at its need.
+* Both modes hold `scan_en` at a constant, so the flow's timing gives its
+  tree no slew until the ECO stage, which releases the constant on the
+  routed top and repairs that tree's slew with 5% in hand. A tree that
+  needs more than the ECO stage can place would show only there.
 * The top catches 28 of 30 mutants where release 1.2 caught 29; the
   draw moved with the RTL. The new survivor holds the predictor bit's next
   value at 1 in reset, which changes only the bank clocks; the sign-off
@@ -174,10 +171,9 @@ inputs, the partition budget check's bad inputs, the assertions on the RTL
 redirect case) and the bad inputs of the assertions, the contract check on
 the committed views with its bad inputs, the spare check at both levels
 with its bad inputs, and the bank gate states' bad inputs. On commit
-507b55d, in a fresh clone with an empty HOME, 24 of its 25 steps passed
-in 24 minutes, and `check-contract-committed` failed on the top's supply
-pins, the listed miss above. Later commits change only the documents and
-run records.
+8304e98, in a fresh clone with an empty HOME, its 25 steps passed in 30
+minutes, beside the release run; later commits change only the
+documents, run records and tool notes.
 
 `make signoff` rebuilds every level to GDS and its hand-off views and runs
 the whole sign-off command on `btb_bank` and `btb_bank_1250` side by side,
