@@ -85,11 +85,25 @@ def timing(level, last):
     ]
 
 
+# The ECO stage runs the router again where it changed nets, and then its
+# own report and log hold the count that the layout leaves.
+def router_stage(level, last):
+    if level.reached(last, "eco"):
+        log = os.path.join(level.folder, "logs", "eco.log")
+        text = read_text(log)
+        rerouted = [int(count) for count in re.findall(r"^eco: (\d+) nets routed again", text, re.M)]
+        if any(rerouted) or re.search(r"^eco: \d+ nets routed again$", text, re.M) \
+                or re.search(r"Number of violations = ", text):
+            return "eco"
+    return "route"
+
+
 def router_drc(level, last):
     if not level.reached(last, "route"):
         raise Unreadable(f"detailed route not reached (last stage {last})")
-    report = os.path.join(level.reports, "route_drc.rpt")
-    log = os.path.join(level.folder, "logs", "route.log")
+    stage = router_stage(level, last)
+    report = os.path.join(level.reports, f"{stage}_drc.rpt")
+    log = os.path.join(level.folder, "logs", f"{stage}.log")
     counts = []
     if os.path.isfile(report):
         counts.append(len(re.findall(r"^violation type:", read_text(report), re.M)))
@@ -101,7 +115,7 @@ def router_drc(level, last):
     if not counts:
         raise Unreadable(f"no {report} and no count in {log}")
     count = max(counts)
-    return [("drc", count == 0, f"{count} violations after detailed route")]
+    return [("drc", count == 0, f"{count} violations after detailed route ({stage})")]
 
 
 def overflow(level, last):
