@@ -288,6 +288,7 @@ include checks/flat_timing.mk
 include checks/handoff_sdc.mk
 include checks/simulation.mk
 include checks/gate_states.mk
+include checks/directed.mk
 include checks/contract.mk
 include checks/mask_compare.mk
 include checks/grade_configs.mk

@@ -40,9 +40,10 @@ module btb_region (
   assign train_read = (state == IDLE) & train_request & ~busy & ~flush_active;
   assign train_write = (state == WRITE) & ~busy & ~flush_active;
 
-  // SRAM 0 serves block A and the training read, SRAM 1 block B. An entry
-  // never written reads as unknown in simulation and is then rewritten.
-  assign same = read_data0 == train_upper;
+  // SRAM 0 serves block A and SRAM 1 block B. A training reads both copies
+  // and writes both when either differs. An entry never written reads as
+  // unknown in simulation and is then rewritten.
+  assign same = (read_data0 == train_upper) & (read_data1 == train_upper);
 
   always_ff @(posedge clk)
     if (!rst_n || flush_active)
@@ -77,7 +78,7 @@ module btb_region (
 
   btb_sram_256x34 u_sram1 (
     .clk        (clk),
-    .enable     (redirect_read1 | train_write),
+    .enable     (redirect_read1 | train_read | train_write),
     .write      (train_write),
     .address    (redirect_read1 ? redirect_address1 : train_pointer),
     .write_data (train_upper),

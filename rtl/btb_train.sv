@@ -67,6 +67,7 @@ module btb_train (
   logic [10:0] request_reserved;
   logic [7:0]  request_pointer;
   logic        request_drop;
+  logic        request_counted;
   logic        request_keep;
 
   assign request_pc = request[45:0];
@@ -81,8 +82,11 @@ module btb_train (
 
   assign request_drop = request_op[1] | (|request_reserved) | ~ctl_train;
 
-  // a flush discards the request in the pin register before it is counted
-  assign request_keep = request_valid & ~request_drop & ~flush_active;
+  // Every accepted request is counted: in the hints when it is not dropped
+  // at acceptance, otherwise in the drop count. A flush keeps the request in
+  // the pin register out of the queue, not out of the counts.
+  assign request_counted = request_valid & ~request_drop;
+  assign request_keep = request_counted & ~flush_active;
 
   always_ff @(posedge control_clk)
     if (!rst_n) begin
@@ -92,11 +96,11 @@ module btb_train (
       ev_hint_l1 <= 1'b0;
       ev_hint_l2 <= 1'b0;
     end else begin
-      ev_train_dropped <= request_valid & request_drop & ~flush_active;
-      ev_hint_mispredict <= request_keep & request_hints[0];
-      ev_hint_zbt <= request_keep & request_hints[1];
-      ev_hint_l1 <= request_keep & request_hints[2];
-      ev_hint_l2 <= request_keep & request_hints[3];
+      ev_train_dropped <= request_valid & request_drop;
+      ev_hint_mispredict <= request_counted & request_hints[0];
+      ev_hint_zbt <= request_counted & request_hints[1];
+      ev_hint_l1 <= request_counted & request_hints[2];
+      ev_hint_l2 <= request_counted & request_hints[3];
     end
 
   // queue of two, entry 0 at the head

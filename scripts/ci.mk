@@ -1,7 +1,8 @@
 # CI runs these steps in order and counts each as passed or failed
 CI_STEPS := ci-lock check-grade-configs check-bad-grade-configs ci-bench-btb_bank ci-bench-meander_btb ci-mutants-btb_bank ci-mutants-meander_btb eco flow-gate ci-early-btb_bank ci-early-meander_btb \
 	btb_bank-equiv meander_btb-equiv checks-layout checks-bad check-bad-flow-gate assertions check-bad-assertions check-bad-gate-assertions \
-	check-contract-committed check-bad-contract btb_bank-check-spares meander_btb-check-spares check-bad-spares check-bad-gate-states
+	check-contract-committed check-bad-contract btb_bank-check-spares meander_btb-check-spares check-bad-spares check-bad-gate-states \
+	directed check-bad-directed
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
