@@ -90,8 +90,9 @@ each cycle in which ``win_valid`` is high. ``win_valid`` is high in cycle
 *t*-1 and ``fe_redirect_valid`` was low in cycle *t*-1. A window that is not
 transferred stays in the issue register until it is transferred or replaced
 by a redirect. The window that follows a transferred window starts at its T2.
-Each transferred window takes the next ``win_id`` (modulo 8). After reset the
-issue register is empty until the first front-end redirect.
+Each transferred window takes the next ``win_id`` (modulo 8). The first
+window after a core reset has ``win_id`` 0. After reset the issue register
+is empty until the first front-end redirect.
 
 The window's two lookups, block A on lookup 0 and block B on lookup 1, go to
 the banks in the cycle in which the window is transferred, and each bank
@@ -169,10 +170,10 @@ redirect reported in cycle *r* is made at edge *r*\ +1 and is seen by
 windows loaded at edge *r*\ +2 and later. At most one write is made a
 cycle.
 
-A window writes nothing when the table is disabled, when its write is due
-at edge F of a flush or later until the last sweep has ended, while the
-sweep after a core reset runs, or when a region write was made after the
-window looked the table up and before its write.
+A window writes nothing when the predictor or the table is disabled, when
+its write is due at edge F of a flush or later until the last sweep has
+ended, while the sweep after a core reset runs, or when a region write was
+made after the window looked the table up and before its write.
 
 Training
 --------
@@ -198,8 +199,13 @@ Bits          Field              Use
 111:101       reserved           must be 0: otherwise the request is dropped
 ============  =================  ==============================================
 
-A dropped request is accepted, counted in ``TRAIN_DROPPED`` and has no other
-effect. Requests are also dropped while training is disabled in ``CTRL``.
+A request dropped for its operation, a reserved bit or disabled training is
+accepted, counted only in ``TRAIN_DROPPED`` and has no other effect. A
+request is dropped for disabled training when training is disabled in
+``CTRL`` in the cycle after the edge that accepts it, and requests accepted
+earlier are sent. The hints of every accepted request that is not dropped in
+this way are counted, also when a flush then drops it. Requests that a flush
+drops are not counted in ``TRAIN_DROPPED``.
 
 For an update the top computes the pointer p of the target and reads region
 entry p in a cycle in which no redirect reads the table. When the entry
@@ -208,6 +214,12 @@ zero-bubble entry whose taken block names p is cleared, and every window
 that looked the table up before the write loses its zero-bubble write. The
 request then goes to the bank with ``trn_region`` = p and
 ``trn_target_lo`` = target VA[13:2]. A remove goes to the bank at once.
+Requests leave the queue in the order in which they were accepted, and the
+head waits for its bank. With the queue empty and the bank idle, a request
+accepted at edge *a* is in the bank's request register at edge *a*\ +3 for
+a remove and *a*\ +6 for an update, *a*\ +7 when it writes the region
+table, and one edge later for each cycle in which a redirect reads the
+region table ahead of it.
 
 In the bank, an update that finds its branch's line in the second level
 places the branch in the slot that holds its offset, else in the first
@@ -230,8 +242,11 @@ and ``trn_ready`` is low.
 
 A flush is started by writing 1 to ``FLUSH``. It takes effect at one rising
 edge F of ``clk``. Every window transferred in cycle F or earlier and not
-reported in cycle F or earlier is reported in its due cycle as agreeing,
-without its bank results. A report in cycle F is made as without a flush.
+reported in cycle F or earlier is reported as agreeing, without its bank
+results. A window transferred in cycle *t* is reported on ``win_chk1_*`` in
+cycle *t*\ +6 when that cycle comes after cycle F, and otherwise, when its
+first-level check left it to the second level, on ``win_chk2_*`` in cycle
+*t*\ +7. A report in cycle F is made as without a flush.
 At edge F every zero-bubble entry is cleared, the table's round-robin
 pointer returns to 0, and the queued and in-flight training is dropped.
 The banks clear every first-level valid bit two edges later, at edge
@@ -239,11 +254,11 @@ The banks clear every first-level valid bit two edges later, at edge
 sees a line from before the flush. A flush leaves the
 first-level round-robin pointers where they are. A fill whose way was chosen
 in cycle F is not written, but in a set whose ways were all valid it still
-advances that set's pointer. The sweep of every bank starts,
-and no zero-bubble write, fill or training write-back is made from edge F
-until the last sweep has ended. The window stream is not interrupted: the
-window after the last one transferred continues from its T2, as without a
-flush.
+advances that set's pointer. The sweep of every bank starts. No zero-bubble
+write is made from edge F, and no fill or training write-back from edge
+F+2, until the last sweep has ended. The window stream is not interrupted:
+the window after the last one transferred continues from its T2, as without
+a flush.
 
 Zero-bubble writes made before edge F, also those made after the write of
 ``FLUSH`` has started, are kept until F clears the table, so windows loaded
@@ -253,22 +268,27 @@ dropped, and a replacement due at F leaves the pointer at 0. After F the
 table is therefore empty with its pointer at 0, whatever writes came
 between the command and F.
 
-Edge F is set by the request synchronizer of the control port. When the
+Edge F is set by the request synchronizer of the control port. When a
 write's address phase ends three or more ``ahb_clk`` cycles after the
-previous transfer completed, F is the fourth rising edge of ``clk`` after
-the first rising edge of ``ahb_clk`` that follows the address phase. The
-write completes once the acknowledge, registered at the ``clk`` edge before
-F, has crossed back through the AHB side's synchronizer. The rising edge of
-``ahb_clk`` at which the write completes therefore comes more than
-3 x 1.25 - 0.851 = 2.90 ns and at most 4 x 1.25 - 0.851 = 4.15 ns after
-F, which is 3.4 to 4.9 ``clk`` cycles. F always comes before the write
-completes. These counts take each synchronizer to pass a level at the first
-edge that samples it. A synchronizer that resolves late in silicon moves F,
-or the completion, one cycle of its own clock later.
+previous transfer completed, or a read's four or more, the AHB side raises
+its request at the ``ahb_clk`` edge that samples a read's address phase,
+and at the next edge, with ``ahb_hwdata``, for a write. A read that comes
+sooner raises it when the previous acknowledge has returned. F is the
+fourth rising edge of ``clk`` after a write's request rises. The write completes once the acknowledge, registered
+at the ``clk`` edge before F, has crossed back through the AHB side's
+synchronizer. The rising edge of ``ahb_clk`` at which the write completes
+therefore comes more than 3 x 1.25 - 0.851 = 2.90 ns and at most
+4 x 1.25 - 0.851 = 4.15 ns after F, which is 3.4 to 4.9 ``clk`` cycles.
+F always comes before the write completes. These counts hold at the rated
+clocks. With an AHB clock near the core clock's, these cycles after the
+previous transfer do not cover the return of its handshake, and F comes
+later. The counts take each synchronizer to pass a level at the
+first edge that samples it. A synchronizer that resolves late in silicon
+moves F, or the completion, one cycle of its own clock later.
 
-``FLUSH.busy`` is high from edge F until the last sweep has ended, so a read
-after the write completes sees it high. A flush written while one is busy
-is ignored.
+``FLUSH.busy`` is high from edge F until the last sweep has ended, with the
+lag given in "Control registers", so a read after the write completes sees
+it high. A flush written while one is busy is ignored.
 
 Top-level ports
 ---------------
@@ -347,21 +367,24 @@ Offset   Name                 Acc   Reset  Description
 0x01C    ``REDIRECTS_L1``     LC    0      redirects reported on ``win_chk1_*``
 0x020    ``REDIRECTS_L2``     LC    0      redirects reported on ``win_chk2_*``
 0x024    ``TRAINED``          LC    0      requests sent to a bank
-0x028    ``TRAIN_DROPPED``    LC    0      requests dropped
+0x028    ``TRAIN_DROPPED``    LC    0      requests dropped at acceptance
 0x02C    ``REGION_WRITES``    LC    0      region table writes
-0x030    ``HINT_MISPREDICT``  LC    0      accepted requests with hint_mispredicted
-0x034    ``HINT_ZBT``         LC    0      accepted requests with hint_zbt_hit
-0x038    ``HINT_L1``          LC    0      accepted requests with hint_l1_hit
-0x03C    ``HINT_L2``          LC    0      accepted requests with hint_l2_hit
+0x030    ``HINT_MISPREDICT``  LC    0      requests with hint_mispredicted
+0x034    ``HINT_ZBT``         LC    0      requests with hint_zbt_hit
+0x038    ``HINT_L1``          LC    0      requests with hint_l1_hit
+0x03C    ``HINT_L2``          LC    0      requests with hint_l2_hit
 =======  ===================  ====  =====  =========================================
 
 RW is read and write, RO read only (writes are ignored with OKAY) and LC a
-loadable counter. With the predictor disabled no lookup is made, windows are
-sequential and every window is reported as agreeing on ``win_chk1_*``.
+loadable counter. Bits without a name read 0. With the predictor disabled
+no lookup is made, windows are sequential and every window is reported as
+agreeing on ``win_chk1_*``.
 With the table disabled every window is sequential and the table is not
 written. With the second level disabled the banks report no second-level
 check and make no fill. ``STATUS`` reads 1 in bit 0 from reset until the
-first sweep ends.
+first sweep ends. Bits 0 and 5:2 of ``STATUS`` and ``FLUSH.busy`` follow the
+banks' ``sts_sweep`` and training through registers, and may lag the banks
+by up to three cycles.
 
 A counter is 0 after a core reset. The events of a cycle are registered
 before they are counted, so a counter adds the events of cycle *t* at edge
@@ -374,13 +397,18 @@ L-1 and later are added to V from edge L+1 on, so after edge L+*k*, for
 *k* >= 1, the counter holds V plus the events of cycles L-1 to L+*k*-2. A
 read returns the value that the counter holds in the cycle before the edge
 R at which the core domain registers its acknowledge, so it includes the
-events up to cycle R-3. ``AGREED`` can add 2 in one cycle, so it can pass
-from 0xFFFFFFFF to 1 without holding 0.
+events up to cycle R-3. R is the third rising edge of ``clk`` after the
+read's request rises (see "Sweep and flush"). ``AGREED`` can add 2 in one
+cycle, so it can pass from 0xFFFFFFFF to 1 without holding 0.
 
 A counter write reads all 32 bits of ``ahb_hwdata``. A write to ``CTRL``
 reads bits 3:0 and a write to ``FLUSH`` bit 0, and the other bits are
-ignored. A write during a core reset ends in ERROR and is not performed, so
-the counter keeps its reset value. A core reset also clears a value loaded
+ignored. Each use of a written ``CTRL`` value takes it at one of the edges
+L to L+2. A window's lookups and its report follow the predictor bit of the
+cycle in which it is transferred, so that it is either looked up and
+checked, or not looked up and reported as agreeing on ``win_chk1_*``. A
+write during a core reset ends in ERROR and is not performed, so the
+counter keeps its reset value. A core reset also clears a value loaded
 before it.
 
 Counters are loaded from release 1.1 on. Up to release 1.0.1 a write of any
@@ -393,7 +421,7 @@ Resets
 Both resets are active low and sampled at their own clock's rising edge.
 Each must be held low for at least 16 cycles of its own clock. This covers
 the two-stage synchronizers that carry it to the other domain, the reset
-pipeline to the banks (two stages) and the handshake of an AHB access.
+pipeline to the banks (three registers) and the handshake of an AHB access.
 
 While the core is in reset, ``win_valid``, ``win_chk1_valid``,
 ``win_chk2_valid`` and ``trn_ready`` are low, and every AHB transfer ends
@@ -405,12 +433,13 @@ sweep after reset has ended. All registers and counters return to their
 reset values.
 
 While the AHB side is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp``
-low. An access that the core domain had not started is dropped; one that it
-had started completes there, and its response is lost. After ``ahb_rst_n``
-rises, the first transfer may start in the first cycle, and is held in wait
-states until the core domain is ready for it. A core reset alone does not
-disturb the AHB side beyond ERROR responses, and an access that ended in
-ERROR is never performed later.
+low. An access whose request was raised at or before the first edge that
+samples ``ahb_rst_n`` low completes in the core domain, and its response is
+lost. A later one is dropped. After ``ahb_rst_n`` rises, the first
+transfer may start in the first cycle, and is held in wait states until
+the core domain is ready for it. A core reset alone does not disturb the
+AHB side beyond ERROR responses, and an access that ended in ERROR is never
+performed later.
 
 The AHB side sees the core reset through a two-stage synchronizer. ERROR
 responses therefore begin up to three ``ahb_clk`` cycles after ``rst_n`` is
@@ -437,7 +466,8 @@ region write and redirect on one pointer       the redirect reads the old or the
                                                dropped if the write came after its
                                                look-up
 flush and windows in flight                    reported as agreeing, in order
-flush and training in flight                   the training is dropped with no write-back
+flush and training in flight                   the training is dropped, with no
+                                               write-back from edge F+2
 zero-bubble write or replacement and flush     a write before F stands until F clears
                                                it, a write due at F is dropped, and F
                                                returns the pointer to 0
@@ -512,7 +542,9 @@ register is full, except at the edge at which the held entry takes its SRAM
 cycle, when the register takes the new entry. The deferred read takes the first SRAM cycle from edge *q*\ +3 on
 that the sweep and training leave, and fills the first level on a hit as a
 lookup would. It reports nothing at the ports. With ``ctl_l2_enable`` low no lookup or deferred read
-gets the SRAM cycle.
+gets the SRAM cycle. Lookup 1 of a same-bank window still enters the
+deferred register while ``ctl_l2_enable`` is low, and its read waits until
+it is high.
 
 Fills. A lookup (or deferred read) that missed the first level, got the SRAM
 cycle at edge *s* and hit the second level makes a fill. The fill chooses
@@ -522,21 +554,26 @@ The line written is the second-level line with the first-level tag. A fill
 is dropped when the set already holds a valid way with its tag or the fill
 one cycle ahead has the same set and tag, when a first-level invalidation
 takes the write port in its write cycle, while a training blocks its set,
-and while a sweep runs. The way is the lowest-numbered invalid way of the
-set, leaving out the way of a fill to the same set one cycle ahead, else the
-way under the set's round-robin pointer, which then advances (modulo
-``L1_WAYS``).
+and while a sweep runs. A fill that is itself dropped is not the fill one
+cycle ahead. The way is the lowest-numbered invalid way of the set, leaving
+out the way of a fill to the same set one cycle ahead, else the way under
+the set's round-robin pointer, which then advances (modulo ``L1_WAYS``).
 
 Training. A request in the request register at edge *a* reads the second
 level at edge *a*\ +1 and writes it back at edge *a*\ +4, taking both SRAM
 cycles. Its first-level set is blocked for fills from cycle *a*\ +1 to
 cycle *a*\ +6. It clears the valid bit of each matching first-level way at
-edge *a*\ +6, and ``trn_done`` is high in cycle *a*\ +6. A ``ctl_flush``
-while a training runs ends it with no write-back and no ``trn_done``.
+edge *a*\ +6, and ``trn_done`` is high in cycle *a*\ +6. A training that
+allocates under the bank's round-robin pointer advances it with its
+write-back at edge *a*\ +4. A ``ctl_flush`` while a training runs ends it
+with no ``trn_done``. When the flush is in the request register at edge
+*a*\ +3 or earlier, the training also makes no write-back and leaves the
+pointer where it is.
 
 Flush and reset. ``ctl_flush`` in the request register at edge *f* clears
 every first-level valid bit at edge *f*\ +1 and starts the sweep, which
-writes set *k* at edge *f*\ +1+\ *k*. After the bank's reset ends, the sweep
-writes set *k* at edge *r*\ +\ *k*, where *r* is the first edge that samples
-the bank's reset register high. ``sts_sweep`` falls in the cycle after the
-last write.
+writes set *k* at edge *f*\ +1+\ *k*. A fill that chooses its way in cycle
+*f* is dropped and leaves its set's pointer. After the bank's reset ends,
+the sweep writes set *k* at edge *r*\ +\ *k*, where *r* is the first edge
+that samples the bank's reset register high. ``sts_sweep`` falls in the
+cycle after the last write.

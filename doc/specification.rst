@@ -270,10 +270,11 @@ Zero-bubble writes
 Only a redirected window writes the table, and only when its redirect is
 acted on, so at most one entry is written in a cycle and the older window
 wins. An entry whose blocks both fall through is cleared instead of
-written. No entry is written while the table is disabled, during a flush or
-a sweep, or when a region write came between the window's look-up and its
-write. The entry chosen, the contents written and the cycle from which a
-write is seen are given in *Meander-BTB interface*, "Zero-bubble table".
+written. No entry is written while the predictor or the table is disabled,
+during a flush or a sweep, or when a region write came between the window's
+look-up and its write. The entry chosen, the contents written and the cycle
+from which a write is seen are given in *Meander-BTB interface*,
+"Zero-bubble table".
 
 Fills
 -----
@@ -409,11 +410,11 @@ A bank's gate stops the bank when the window stream is stopped, the bank
 holds no request and no training, and no reset or flush is in progress.
 The longest work that a bank does after its last request is the fill of a
 deferred read. A window transferred in cycle *t* reaches the request
-register at edge *t*\ +1, its deferred read takes the SRAM at edge
-*t*\ +4, or at *t*\ +5 when a training takes edge *t*\ +4, and the fill is
-written at edge *t*\ +10 at the latest. The top therefore closes a bank's
-gate for edge *e* only when none of the following held in any of the cycles
-*e*\ -10 to *e*\ -1:
+register at edge *t*\ +1. With the second level enabled, its deferred read
+takes the SRAM at edge *t*\ +4, or at *t*\ +5 when a training takes edge
+*t*\ +4, and the fill is written at edge *t*\ +10 at the latest. The top
+therefore closes a bank's gate for edge *e* only when none of the following
+held in any of the cycles *e*\ -10 to *e*\ -1:
 
 * a lookup was sent (a window transferred with the predictor enabled),
 * a training to that bank was outstanding, from the cycle in which it is
@@ -475,8 +476,8 @@ register is the reset of its domain. ``trn_ready`` low and
 into it. A transfer completed at the first edge that samples a reset low is
 therefore accepted and then discarded.
 
-The top's reset register drives two further registers in the top, and the
-second drives the ``rst_n`` port of every bank, where the bank's own reset
+The top's reset register drives one further register in the top, and that
+register drives the ``rst_n`` port of every bank, where the bank's own reset
 register takes it (*Meander-BTB interface*, "Bank partition ports"). The
 reset thus crosses to the far bank in one cycle, like every other bank port.
 
@@ -512,8 +513,8 @@ reset.
      - 8.4 ns
      - 9.9
 
-The reset pipeline to the banks (the pin register, two stages and the
-bank's register) takes 4 cycles in parallel with this. 16 cycles (13.6 ns)
+The reset pipeline to the banks (the pin register, one stage and the bank's
+register) takes 3 cycles in parallel with this. 16 cycles (13.6 ns)
 leave 6 cycles of margin.
 
 An AHB reset drops the AHB side's request. The core side completes an
@@ -529,9 +530,10 @@ before the AHB side leaves reset.
    * - AHB reset must cover
      - Time
      - ``ahb_clk`` cycles
-   * - pin register takes ``ahb_rst_n`` low and the request falls
-     - 1.25 ns
-     - 1
+   * - pin register takes ``ahb_rst_n`` low, and the request falls one edge
+       later
+     - 2.5 ns
+     - 2
    * - low request reaches the core side through two stages, plus one
        ``clk`` cycle for the phase
      - 2.55 ns
@@ -544,10 +546,10 @@ before the AHB side leaves reset.
      - 3.75 ns
      - 3
    * - total
-     - 8.4 ns
-     - 6.7
+     - 9.65 ns
+     - 7.7
 
-16 cycles (20 ns) leave 9 cycles of margin.
+16 cycles (20 ns) leave 8 cycles of margin.
 
 A reset of one domain alone leaves the other domain running. A core reset
 returns the core domain and the banks to their reset values and stops
