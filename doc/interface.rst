@@ -208,8 +208,8 @@ this way are counted, also when a flush then drops it. Requests that a flush
 drops are not counted in ``TRAIN_DROPPED``.
 
 For an update the top computes the pointer p of the target and reads region
-entry p in a cycle in which no redirect reads the table. When the entry
-differs from target VA[47:14], both region SRAMs are written with it, every
+entry p from both SRAMs in a cycle in which no redirect reads the table.
+When either copy differs from target VA[47:14], both are written with it, every
 zero-bubble entry whose taken block names p is cleared, and every window
 that looked the table up before the write loses its zero-bubble write. The
 request then goes to the bank with ``trn_region`` = p and

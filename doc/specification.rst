@@ -330,8 +330,9 @@ by exclusive-or (*Meander-BTB interface*, "Addresses and lines"). All
 targets in one 16 KB region share a pointer. Two regions whose hashes are
 equal share an entry, and the later training rewrites it.
 
-An update reads the entry first, in a cycle in which no redirect reads the
-table, and writes both SRAMs only when the stored bits differ. Repeated
+An update reads the entry from both SRAMs first, in a cycle in which no
+redirect reads the table, and writes both only when the bits stored in
+either differ. Repeated
 trainings within a hot region thus leave the entry, and the zero-bubble
 entries that name it, alone. A write clears every zero-bubble entry whose
 taken block names the pointer. It also drops the zero-bubble write of every
@@ -1125,4 +1126,21 @@ ahead                          bank gate states testbench's redirect case,
                                exactly a sent lookup, from the pins as the
                                pin registers take them. Release 1.3 makes
                                the change in the RTL.
+a training request accepted    the request accepted at edge F sat in the
+at edge F is counted, though   pin register in the cycle that holds the
+the flush keeps it out of the  flush, and the term that kept it out of the
+queue                          queue also kept its hints out of the
+                               ``HINT_*`` counters and its drop out of
+                               ``TRAIN_DROPPED``, while a request accepted
+                               one edge earlier was counted (the directed
+                               testbench's flush edge cases). Release
+                               1.3.1 makes the change in the RTL.
+a training reads both region   the training compared copy 0 alone, so an
+copies and writes both when    entry whose copy 1 held other bits from
+either differs                 power-up was never written, and block B
+                               expanded its targets through the wrong
+                               upper bits until another region took the
+                               pointer (the directed testbench's case with
+                               the copies loaded differently). Release
+                               1.3.1 makes the change in the RTL.
 =============================  ===========================================
