@@ -1,6 +1,113 @@
 Meander-BTB releases
 ====================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 of Meander-BTB is commit 53c0a5d. It mends two faults of
+the top's training logic on release 1.3's base, and changes nothing else
+in the design, its limits, its pins or its outline.
+
+* A training request accepted at the flush edge F is counted. It sits in
+  the pin register in the cycle that holds the flush, and the flush keeps
+  it out of the queue but no longer out of the event registers, so its
+  hints count in the ``HINT_*`` counters or, when it is dropped at
+  acceptance, it counts in ``TRAIN_DROPPED`` (*Meander-BTB interface*,
+  "Training").
+* A training reads and compares both copies of its region entry, in the
+  read cycle in which no redirect reads the table, and writes both when
+  either differs. An entry whose copy 1 held other bits from power-up no
+  longer keeps them, and block B expands its targets from the bits that
+  the training wrote.
+* A directed testbench beside the locked bench shows both faults: a
+  request with hints and one with a reserved bit at edges F-1 and F, and
+  a region entry whose two copies are loaded with different bits. It
+  runs in CI (``make directed``), and ``make check-bad-directed`` puts
+  each fault back and must see its cases fail.
+* The flow gate of CI takes the router's violation count from the ECO
+  stage when that stage routed, and from the route stage otherwise.
+* The bank's RTL, layout and views are release 1.3's. The top was laid
+  out again from synthesis against 800 ps with the flow unchanged.
+
+Sign-off of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 102 judged both levels from a clean checkout of commit ef33739 with
+``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS at ``btb_bank`` and
+``btb_bank_1250`` (29 checks each) and at ``meander_btb`` and
+``meander_btb_1250`` (30 checks each), with the figures written to
+``runs/signoff.csv`` (commit 53c0a5d). Every own check passed in run
+102. Run 103 is the release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of the release commit 53c0a5d (*Runs*,
+``release_131.rst``): SIGNOFF PASS with the release bars and nothing
+pending at ``btb_bank`` and ``btb_bank_1250`` (30 checks each, record 28
+of 28) and at ``meander_btb`` and ``meander_btb_1250`` (31 checks each,
+record 29 of 29), each top's levels check reading the bank run of its own
+grade, every figure equal to run 102's. Its own checks all passed, the
+contract check with release 1.1 among them.
+
+Release 1.3.1 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 102 against run 99. Slacks are at SS for setup and FF for hold, mode
+``func``, in ps. The bank's figures are unchanged.
+
+==========================================  ====================  ====================
+Item                                        1.3                   1.3.1
+==========================================  ====================  ====================
+top setup at 851, 800 ps                    +81.2, +30.2          +59.9, +8.9
+top hold                                    +1.1                  +4.6
+flat setup at 851, 800 ps                   +46.4, +18.2          +64.7, +13.7
+flat hold                                   +4.7                  +4.8
+bank gate enables (flat, 851, 800 ps)       +219.2, +168.2        +185.4, +134.4
+zero-bubble loop (flat, 851, 800 ps)        +91.6, +40.6          +95.4, +44.4
+first-level read selection (flat, 800 ps)   +18.2                 +18.2
+top ports to registers (flat, 800 ps)       +29.1                 +13.7
+synthesized top cells                       15,517                15,616
+top cells placed, area                      20,161, 3,388.5 um2   20,375, 3,376.5 um2
+top hold buffers                            1,503                 1,617
+top wire length                             277,410 um            278,213 um
+top clock insertion, skew (sign-off)        385.2, 36.2 ps        454.2, 25.7 ps
+top power with the banks, 851, 800 ps       202.21, 214.04 mW     202.06, 213.89 mW
+top leakage at SS (sign-off)                0.376 mW              0.370 mW
+idle to full at 1.175, 1.25 GHz (own)       9.54%, 9.35%          9.25%, 9.05%
+top LVT share                               30.1%                 28.3%
+static IR drop, top                         1.56%, 1.65%          1.56%, 1.65%
+==========================================  ====================  ====================
+
+The worst flat path at 800 ps runs from ``rst_n`` to the early term
+register of bank 3's gate (+13.7 ps), where release 1.3's was a
+first-level selection in a bank (+18.2 ps, the same here).
+
+Open in release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* The top's clock tree reaches its registers 69 ps later than release
+  1.3's (454.2 against 385.2 ps at SS), with the same settings. The tree
+  builder's own report gives ``clk`` 268 to 514 ps over 12 levels, where
+  release 1.3's top, built again to the same stage (run 104), gives 184 to
+  438 ps over 14: the whole tree, the bank clock pins with it, starts
+  about 80 ps later, and why the builder chose that trunk was not found.
+  The top's worst setup path at 800 ps runs from ``rst_n`` to the early
+  term register of bank 3's gate, at +8.9 ps (release 1.3's worst:
+  +30.2 ps).
+* The top's hold slack at FF is +4.6 ps, with the banks timed by their
+  hand-off views; flat hold is +4.8 ps. The top's hold repair works at
+  its need, and nothing is kept in hand beyond its margin.
+* The directed testbench runs on the RTL only, at one phase of the two
+  clocks, with reserved bits 101 and 111, and writes the region SRAM
+  models' arrays from the testbench to load the two copies.
+* Release 1.3's other open items stand: the scan enable tree's slew seen
+  only at the ECO stage, the top's 28 of 30 mutants (19 of 20 in control
+  logic; the survivors of release 1.3), the bank's worst setup path on a
+  static scan input, the crossbar copy loading every window with the
+  predictor disabled, the scan shift, reset and bank gate states
+  simulations at 851 ps only, no spare flip-flop used in a fix, hand-off
+  SDC registers chosen in OpenROAD sessions, the drop check's power
+  averaging and SRAM double count, DRC on the command's sample of
+  windows, typical-only SRAM views, and 198 of each bank's 262 response
+  pins read by the top.
+
 Release 1.3
 -----------
 

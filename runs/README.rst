@@ -128,6 +128,17 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 100   meander_btb  sign-off    +81.2      0           +1.1       0           0          3,389        ``release_130.rst``
 100   top, 800 ps  sign-off    +30.2      0           +1.1       0           0          3,389        ``release_130.rst``
 100   both         flat        +18.2      0           +4.7       n/a         n/a        n/a          ``release_130.rst``
+101   meander_btb  sign-off    +59.9      0           +4.6       n/a         n/a        n/a          ``release_131.rst``
+101   top, 800 ps  sign-off    +8.9       0           +4.6       n/a         n/a        n/a          ``release_131.rst``
+102   btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_131.rst``
+102   meander_btb  sign-off    +59.9      0           +4.6       0           0          3,377        ``release_131.rst``
+102   top, 800 ps  sign-off    +8.9       0           +4.6       0           0          3,377        ``release_131.rst``
+102   both         flat        +13.7      0           +4.8       n/a         n/a        n/a          ``release_131.rst``
+103   btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_131.rst``
+103   meander_btb  sign-off    +59.9      0           +4.6       0           0          3,377        ``release_131.rst``
+103   top, 800 ps  sign-off    +8.9       0           +4.6       0           0          3,377        ``release_131.rst``
+103   both         flat        +13.7      0           +4.8       n/a         n/a        n/a          ``release_131.rst``
+104   meander_btb  cts         +1.8       0           +5.3       n/a         n/a        n/a          ``release_131.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -303,3 +314,11 @@ configuration passes; its flat row is at 800 ps. Run 100 is the release
 run of commit f35f547 from a clean checkout: every configuration passes
 with the release bars, each figure equal to run 99's, and so do its own
 checks.
+
+Run 101 is the sign-off command's slack, electrical and clocks checks
+alone on the working build of release 1.3.1's top, laid out again with
+the changed training logic. Run 102 is the record run of release 1.3.1
+(commit ef33739) from a clean checkout; its flat row is at 800 ps. Run
+103 is the release run of commit 53c0a5d from a clean checkout. Run 104
+builds release 1.3's top again to its clock tree stage, to compare the
+two trees; its row is the flow's own timing at that stage.

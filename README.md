@@ -11,27 +11,29 @@ port complete the top level (`meander_btb`).
 
 ![Assembled layout of the top level with the contents of its four bank copies](doc/images/meander_btb_assembled_small.png)
 
-**Release 1.3** is commit f35f547. It adds a 1.25 GHz grade (800 ps)
-beside the mission's 1.175 GHz on new base layers of both levels: one
-layout of each level, made against 800 ps, is judged by `btb_bank` and
-`meander_btb` with the specification's limits at 851 ps and by
-`btb_bank_1250` and `meander_btb_1250` with the grade's limits at 800 ps.
-The RTL takes release 1.2.1's fix as a register for each bank gate's early
-term, which also closes its listed miss: a front-end redirect in the one
-ready cycle of a stall now opens no bank gate. The clock trees are LVT,
-and the top's grid is denser for the faster grade's current while its
-supply pins stay those of release 1.1. Run 99 (`make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout) gave **SIGNOFF PASS** at
-all four configurations, and run 100, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of the release commit,
-gave **SIGNOFF PASS** at all four configurations with the release bars
-and nothing pending, each figure equal to run 99's, and every own check
-passed in that run, the contract check with release 1.1 among them.
-`runs/release_130.rst` gives both runs and the first cut of
-release 1.3 (commit 507b55d, runs 93 and 94), whose top missed the
-contract with release 1.1 on its supply pins. `doc/release.rst` lists
+**Release 1.3.1** is commit 53c0a5d. It mends two faults of the top's
+training logic on release 1.3's base: a training request accepted at the
+flush edge F is counted in its hints or in `TRAIN_DROPPED`, and a
+training reads and compares both copies of its region entry, so that
+block B never expands targets through a copy that no training wrote. The
+bank's RTL and layout are release 1.3's. The top was laid out again from
+synthesis against 800 ps, and one layout of each level is judged by
+`btb_bank` and `meander_btb` with the specification's limits at 851 ps
+and by `btb_bank_1250` and `meander_btb_1250` with the 1.25 GHz grade's
+limits at 800 ps. Run 102 (`make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit ef33739) gave **SIGNOFF PASS** at all four
+configurations, and run 103, `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of the release commit, gave **SIGNOFF PASS** at all four
+configurations with the release bars and nothing pending, each figure
+equal to run 102's, and every own check passed in that run, the contract
+check with release 1.1 among them. `runs/release_131.rst` gives both runs
+and the directed testbench that shows the two faults, `doc/release.rst`
 what changed and what stays open, `runs/grade_1250.rst` the work at
 800 ps.
+
+Release 1.3 (commit f35f547, the 1.25 GHz grade's base layers) is rebuilt
+from its commit with `make signoff` in a clone of the commit, and its
+sign-off stands in its release run, 100.
 
 Releases 1.2 (commit aafc586, the base layers with spare cells) and 1.2.1
 (commit 1d1d09d, release 1.2's top fixed in metal on its spares) are
@@ -46,8 +48,10 @@ grade's files, which those commits lack.
 The RTL and the outline are frozen, as the specification states under
 "RTL freeze and outline", with the later changes that it lists: the
 round-robin pointer at a flush, the assertions, the loadable counters,
-the qualified early term of the bank gates and, in release 1.3, that term
-as a register beside each gate.
+the qualified early term of the bank gates, in release 1.3 that term
+as a register beside each gate, and in release 1.3.1 the count of a
+training request accepted at the flush edge and the compare of both
+region copies.
 The planned size is the first synthesis's, 22,000 cells a bank and 15,500
 at the top (105,000 in all), against the early estimate of 313,000 cells at
 `L1_WAYS` = 4. No function was added or removed to approach the estimate,
@@ -55,13 +59,13 @@ and the size limit is twice the planned size.
 
 ## Targets and results
 
-Figures come from run 99, the record run of release 1.3 from a clean
-checkout of commit 04424ef (`build/signoff/<configuration>` and the own
-checks after them); run 100, the release run of commit f35f547, repeats
+Figures come from run 102, the record run of release 1.3.1 from a clean
+checkout of commit ef33739 (`build/signoff/<configuration>` and the own
+checks after them); run 103, the release run of commit 53c0a5d, repeats
 them.
 Where a figure differs between the grades, the 851 ps figure comes first
-and the 800 ps figure second; release 1.2's figures (run 83) follow in
-parentheses where they are compared.
+and the 800 ps figure second; release 1.3's figures (run 99) follow in
+parentheses where the top's new layout moved them.
 
 | Item | Target | Measured, 851 ps / 800 ps | Source |
 |---|---|---|---|
@@ -69,19 +73,20 @@ parentheses where they are compared.
 | first-level round trip, banks 0 to 3 | 4 cycles | 4, 4, 4, 4 at both grades | same run, held by the goals check |
 | second-level round trip, banks 0 to 3 | 5 cycles | 5, 5, 5, 5 at both grades | same run, held by the goals check |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 at both levels and grades | sign-off bench and gatesim checks |
-| bank setup slack, SS | at least 0 | +8.9 ps / +8.9 ps (1.2: +11.5 ps at 851) | bank sign-off slack check |
-| bank hold slack | at least 0 | +12.1 ps FF, +20.9 ps SS (1.2: +13.3 ps FF) | same |
-| top setup slack, SS | at least 0 | +81.2 ps / +30.2 ps (1.2: +42.5 ps at 851) | top sign-off slack check, banks timed with their hand-off views |
-| top hold slack, FF | at least 0 | +1.1 ps (1.2: +4.3 ps) | same |
-| flat setup and hold slack, both modes, SS and FF | at least 0 | +46.4 ps / +18.2 ps SS, +4.7 ps FF at both (1.2: +38.4 ps, +4.4 ps at 851) | own check `make flat-timing` at both periods |
-| bank port-register skew | within 42.5 ps | 18.7 ps (1.2: 20.9 ps) | bank sign-off clocks check |
-| bank port minimum delays kept by the top | every group at or below its derived figure, at both periods | 7 of 7 groups at 851 and 800 ps; the top gives at least 50.2 ps behind the responses (derived 40), 57.2 ps behind `trn_done` and 61.5 ps behind `sts_sweep` (derived 45) | own check `make partition-budgets` |
-| worst slack of each path class, both grades | at least 0 | every class positive at both periods; gate enables +168.2 ps, loop +40.6 ps, first-level selection +18.2 ps at 800 ps flat (`doc/release.rst`) | own check `make timing-classes` (`runs/timing_classes.rst`) |
-| insertion delay and skew of `clk` | as built | bank 229.0 ps mean, 45.6 ps skew (23.4 ps at port registers); top registers 385.2 ps, 21.6 ps (21.2 ps); SS | own check `make clock-tree` (`runs/clock_tree.rst`) |
-| static IR drop | 1% bank, 2% top (3% in all) | bank 0.78% / 0.83%, top 1.56% / 1.65% (1.2: 0.75%, 1.87% at 851) | sign-off IR checks, top fed at the bump sites |
-| idle to full standard-cell power | at most 15% at both clocks | 9.54% (2.832 of 29.700 mW) / 9.35% (2.949 of 31.540 mW) (1.2: 8.48% at 1.175 GHz) | own check `make checks-power` at both clocks, each bank copy from its own activity, SS |
-| SLVT share | at most 32% | 0% at both levels; LVT 12.1% of the bank's cells, 30.1% of the top's | own check `make checks-vt` |
-| leakage at SS | counted against the idle ratio | bank 1.204 mW (1.2: 1.158), top 0.376 mW (1.2: 0.329) | sign-off power check |
+| directed training cases: a request at the flush edge, region copies that differ | pass | 8 of 8 on the RTL; the faults put back fail their 3 cases | `make directed`, `make check-bad-directed` (CI) |
+| bank setup slack, SS | at least 0 | +8.9 ps / +8.9 ps | bank sign-off slack check |
+| bank hold slack | at least 0 | +12.1 ps FF, +20.9 ps SS | same |
+| top setup slack, SS | at least 0 | +59.9 ps / +8.9 ps (1.3: +81.2 ps / +30.2 ps) | top sign-off slack check, banks timed with their hand-off views |
+| top hold slack, FF | at least 0 | +4.6 ps (1.3: +1.1 ps) | same |
+| flat setup and hold slack, both modes, SS and FF | at least 0 | +64.7 ps / +13.7 ps SS, +4.8 ps FF at both (1.3: +46.4 ps / +18.2 ps, +4.7 ps) | own check `make flat-timing` at both periods |
+| bank port-register skew | within 42.5 ps | 18.7 ps | bank sign-off clocks check |
+| bank port minimum delays kept by the top | every group at or below its derived figure, at both periods | 7 of 7 groups at 851 and 800 ps; the top gives at least 55.6 ps behind the responses (derived 40), 59.8 ps behind `trn_done` and 62.2 ps behind `sts_sweep` (derived 45) | own check `make partition-budgets` |
+| worst slack of each path class, both grades | at least 0 | every class positive at both periods; at 800 ps flat, top ports to registers +13.7 ps, first-level selection +18.2 ps, loop +44.4 ps, gate enables +134.4 ps (`doc/release.rst`) | own check `make timing-classes` (`runs/timing_classes.rst`) |
+| insertion delay and skew of `clk` | as built | bank 229.0 ps mean, 45.6 ps skew (23.4 ps at port registers); top registers 454.2 ps, 22.7 ps (18.4 ps); SS (1.3: top 385.2 ps) | own check `make clock-tree` (`runs/clock_tree.rst`) |
+| static IR drop | 1% bank, 2% top (3% in all) | bank 0.78% / 0.83%, top 1.56% / 1.65% | sign-off IR checks, top fed at the bump sites |
+| idle to full standard-cell power | at most 15% at both clocks | 9.25% (2.731 of 29.520 mW) / 9.05% (2.837 of 31.350 mW) (1.3: 9.54% / 9.35%) | own check `make checks-power` at both clocks, each bank copy from its own activity, SS |
+| SLVT share | at most 32% | 0% at both levels; LVT 12.1% of the bank's cells, 28.3% of the top's (1.3: 30.1%) | own check `make checks-vt` |
+| leakage at SS | counted against the idle ratio | bank 1.204 mW, top 0.370 mW (1.3: 0.376) | sign-off power check |
 | bank utilization | 62% | 62.8% with spares | sign-off placement check |
 | spare cells | about 2% of placed cells, every group within its pitch | 608 in a bank, 475 at the top | own checks `make <level>-check-spares` |
 | bank clocks while fetch is ready with no lookup | stopped | 0 edges a bank after reset, with the predictor disabled, in idle and after a front-end redirect in the ready cycle of a stall; every cycle with the table disabled and at full load | own checks `make assertions`, `make gate-states` |
@@ -90,29 +95,30 @@ parentheses where they are compared.
 | die | about 1.2 to 1, frozen | 300.996 x 251.1 um, 75,580 um2 (1.199 to 1); bank 14,514 um2 | sign-off goals check |
 | pins, pin order and outline | those of release 1.1 | equal at both levels: the bank's view, the top's 448 signal pins, their order, its VDD and VSS pin shapes and the outline | own check `make check-contract` |
 | channel between banks | at most 12 um | 11.976 um | top final DEF |
-| mutants caught, all and control | 85% and 70% | bank 30 of 30 and 20 of 20, top 28 of 30 and 19 of 20 (1.2: 29 of 30 at the top) | sign-off mutants check |
+| mutants caught, all and control | 85% and 70% | bank 30 of 30 and 20 of 20, top 28 of 30 and 19 of 20 | sign-off mutants check |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off coverage check |
 | router violations, DRC, LVS | 0 | 0, pass, pass at both levels | sign-off routing, drc and lvs checks |
-| cells | at most 44,000 a bank, 31,000 top (twice the planned size) | 22,331 a bank, 15,517 top (synthesized) | sign-off size check |
+| cells | at most 44,000 a bank, 31,000 top (twice the planned size) | 22,331 a bank, 15,616 top (synthesized; 1.3: 15,517) | sign-off size check |
 | hand-off views | every view, committed views equal to built | pass at both levels; plain SDC for each grade, mode and corner | `make handoff`, sign-off rebuilt check, own check `make check-handoff-sdc` |
 
 Every bank is equal, so the round trips are the same for each bank by
 construction; the bench measures them at the ports for each bank.
 
-Release 1.3 against release 1.2 (run 99 and run 83, at 851 ps unless
-marked):
+Release 1.3.1 against release 1.3 (run 102 and run 99; the bank is
+unchanged):
 
-| Item | 1.2 | 1.3 |
+| Item | 1.3 | 1.3.1 |
 |---|---|---|
-| clock tree, bank: insertion, skew | 304 ps, 40.6 ps | 229 ps, 45.6 ps |
-| clock tree, top registers: insertion, skew | 505 ps, 32.6 ps | 385 ps, 36.2 ps |
-| cells placed, bank and top | 28,699, 20,718 | 28,129, 20,161 |
-| standard-cell area, bank and top | 6,105, 3,414 um2 | 6,034, 3,389 um2 |
-| hold buffers, bank and top | 1,541, 2,126 | 1,366, 1,503 |
-| wire length, bank and top | 412,537, 279,664 um | 423,758, 277,410 um |
-| bank power, 851 / 800 ps | 46.23 mW at 851 | 45.99 / 48.62 mW |
-| top power with the banks, 851 / 800 ps | 203.00 mW at 851 | 202.21 / 214.04 mW |
-| bank clocks after a redirect in the ready cycle of a stall | every bank clocked | stopped |
+| top setup, 851 / 800 ps | +81.2 / +30.2 ps | +59.9 / +8.9 ps |
+| top hold, FF | +1.1 ps | +4.6 ps |
+| clock tree, top registers: insertion, skew (sign-off) | 385 ps, 36.2 ps | 454 ps, 25.7 ps |
+| top cells, synthesized and placed | 15,517, 20,161 | 15,616, 20,375 |
+| top standard-cell area | 3,389 um2 | 3,377 um2 |
+| top hold buffers | 1,503 | 1,617 |
+| top wire length | 277,410 um | 278,213 um |
+| top power with the banks, 851 / 800 ps | 202.21 / 214.04 mW | 202.06 / 213.89 mW |
+| request accepted at edge F, its hints and drop | counted nowhere | counted |
+| training compare of the region entry | copy 0 only | both copies |
 
 ## Closed and open
 
@@ -125,22 +131,30 @@ configurations on that one build; the bank gates' early term as a
 register, with the redirect case as a passing test; the partition budgets
 at both periods; the hand-off views of both levels with plain SDC for each
 grade; the contract with release 1.1 at both levels: pins, pin order,
-supply pin shapes and outline. The pending list is empty.
+supply pin shapes and outline; the count of a training request accepted
+at the flush edge and the compare of both region copies, each with a
+directed test that fails on the fault. The pending list is empty.
 
 Open, each written down in `doc/release.rst`:
 
-* The top's hold slack at FF is +1.1 ps, below release 1.2's +4.3 ps;
-  the top's hold repair works at its need.
+* The top's hold slack at FF is +4.6 ps; the top's hold repair works at
+  its need and keeps nothing in hand beyond its margin.
+* The top's clock tree reaches its registers 69 ps later than release
+  1.3's (454 against 385 ps at SS) with the same settings: its whole
+  trunk starts about 80 ps later (run 104), and why the tree builder
+  chose it was not found. The top's worst setup path at 800 ps runs from
+  `rst_n` to the early term register of bank 3's gate, at +8.9 ps
+  (release 1.3's worst: +30.2 ps).
+* The directed testbench runs on the RTL only.
 * Both modes hold `scan_en` at a constant, so the flow's timing gives its
   tree no slew until the ECO stage, which releases the constant on the
   routed top and repairs that tree's slew with 5% in hand. A tree that
   needs more than the ECO stage can place would show only there.
-* The top catches 28 of 30 mutants where release 1.2 caught 29; the
-  draw moved with the RTL. The new survivor holds the predictor bit's next
-  value at 1 in reset, which changes only the bank clocks; the sign-off
-  bench cannot see them and runs without assertions, while `make
-  assertions` and `make check-bad-gate-assertions` catch it. The
-  `head_bank` survivor of release 1.2 stays.
+* The top catches 28 of 30 mutants. One survivor holds the predictor
+  bit's next value at 1 in reset, which changes only the bank clocks; the
+  sign-off bench cannot see them and runs without assertions, while `make
+  assertions` and `make check-bad-gate-assertions` catch it. The other holds
+  a bit of `head_bank` at 0 in the training term of the bank gates.
 * The bank's worst setup path at both periods is a static scan input at
   +8.9 ps, since the constraints keep the scan inputs in the top's share
   at both grades; its worst functional path is a first-level selection.
@@ -170,10 +184,12 @@ inputs, the partition budget check's bad inputs, the assertions on the RTL
 (the locked bench's twelve tests and the bank gate states with the
 redirect case) and the bad inputs of the assertions, the contract check on
 the committed views with its bad inputs, the spare check at both levels
-with its bad inputs, and the bank gate states' bad inputs. On commit
-8304e98, in a fresh clone with an empty HOME, its 25 steps passed in 30
-minutes, beside the release run; later commits change only the
-documents, run records and tool notes.
+with its bad inputs, the bank gate states' bad inputs, and the directed
+training testbench with the faults that it must fail. On commit ef33739,
+in a fresh clone with an empty HOME, its 27 steps passed in 19 minutes,
+beside the record run; later commits change only the recorded figures,
+the tables that the sign-off run writes again, the documents and the
+run records.
 
 `make signoff` rebuilds every level to GDS and its hand-off views and runs
 the whole sign-off command on `btb_bank` and `btb_bank_1250` side by side,
