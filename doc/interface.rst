@@ -433,9 +433,12 @@ sweep after reset has ended. All registers and counters return to their
 reset values.
 
 While the AHB side is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp``
-low. An access whose request was raised at or before the first edge that
-samples ``ahb_rst_n`` low completes in the core domain, and its response is
-lost. A later one is dropped. After ``ahb_rst_n`` rises, the first
+low. At the rated clocks, an access whose request was raised at or before
+the first edge that samples ``ahb_rst_n`` low completes in the core
+domain, and its response is lost. A later one is dropped. The reset
+clears the request one ``ahb_clk`` edge after that edge, so with a core
+clock slower than ``ahb_clk`` the core domain can miss a request raised
+there, and the access is then dropped. After ``ahb_rst_n`` rises, the first
 transfer may start in the first cycle, and is held in wait states until
 the core domain is ready for it. A core reset alone does not disturb the
 AHB side beyond ERROR responses, and an access that ended in ERROR is never

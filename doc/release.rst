@@ -94,6 +94,12 @@ Open in release 1.3.1
 * The top's hold slack at FF is +4.6 ps, with the banks timed by their
   hand-off views; flat hold is +4.8 ps. The top's hold repair works at
   its need, and nothing is kept in hand beyond its margin.
+* An AHB reset clears the AHB side's request one ``ahb_clk`` edge after
+  the first edge that samples it, so a request raised at that edge is
+  high for one ``ahb_clk`` cycle. The core domain takes it at the rated
+  clocks; with a core clock slower than ``ahb_clk``, which the
+  integration notes allow, it can miss it, and the access is dropped
+  (*Meander-BTB interface*, "Resets").
 * The directed testbench runs on the RTL only, at one phase of the two
   clocks, with reserved bits 101 and 111, and writes the region SRAM
   models' arrays from the testbench to load the two copies.

@@ -146,6 +146,9 @@ Open, each written down in `doc/release.rst`:
   `rst_n` to the early term register of bank 3's gate, at +8.9 ps
   (release 1.3's worst: +30.2 ps).
 * The directed testbench runs on the RTL only.
+* An AHB reset leaves a request raised at its first edge high for one
+  `ahb_clk` cycle, which a core clock slower than `ahb_clk` can miss; the
+  access is then dropped, not completed.
 * Both modes hold `scan_en` at a constant, so the flow's timing gives its
   tree no slew until the ECO stage, which releases the constant on the
   routed top and repairs that tree's slew with 5% in hand. A tree that
