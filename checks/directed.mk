@@ -1,4 +1,5 @@
-# directed cases: training met by a flush, and the two region copies
+# directed cases: training met by a flush, the two region copies, and a
+# deferred read that waits for the second level across a stall
 directed := build/checks/directed
 directed_bench := model/btb_model_pkg.sv tb/meander_btb_directed_tb.sv
 directed_models := $(macro_models) build/checks/models/cells.v
@@ -34,8 +35,9 @@ directed_bad_rtl = folder=$(directed_bad)/$(1); mkdir -p $$folder && sed -f $(3)
 	grep -E '^(ERROR|FAIL)' $$folder/directed.log; echo "the directed testbench fails on $(3) as it must: $(4)"
 
 check-bad-directed: $(top_sources) $(directed_models) $(directed_bench) tests/cases/directed_flush_count.sed \
-		tests/cases/directed_region_copy.sed
+		tests/cases/directed_region_copy.sed tests/cases/directed_l2_gate.sed
 	@$(call directed_bad_rtl,flush_count,btb_train.sv,tests/cases/directed_flush_count.sed,hint_at_flush_edge reserved_at_flush_edge)
 	@$(call directed_bad_rtl,region_copy,btb_region.sv,tests/cases/directed_region_copy.sed,region_copy1_differs)
+	@$(call directed_bad_rtl,l2_gate,btb_xbar.sv,tests/cases/directed_l2_gate.sed,l2_enable_deferred_fill)
 
 .PHONY: directed check-bad-directed

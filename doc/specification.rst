@@ -408,14 +408,24 @@ is an ICG cell behind ``btb_clock_gate``, and its test enable is
 cycle reaches a gate.
 
 A bank's gate stops the bank when the window stream is stopped, the bank
-holds no request and no training, and no reset or flush is in progress.
+holds no request and no training, and no reset or flush is in progress. A
+deferred read that waits while the second level is disabled does not keep
+the gate open, because the bank can make it only once the second level is
+enabled again.
 The longest work that a bank does after its last request is the fill of a
 deferred read. A window transferred in cycle *t* reaches the request
 register at edge *t*\ +1. With the second level enabled, its deferred read
 takes the SRAM at edge *t*\ +4, or at *t*\ +5 when a training takes edge
-*t*\ +4, and the fill is written at edge *t*\ +10 at the latest. The top
-therefore closes a bank's gate for edge *e* only when none of the following
-held in any of the cycles *e*\ -10 to *e*\ -1:
+*t*\ +4, and the fill is written at edge *t*\ +10 at the latest. With the
+second level disabled, the deferred read waits in its bank until the
+second-level bit of ``CTRL`` is set again at edge *L*. The bank takes the
+enable at edge *L*\ +3 and the read takes the SRAM at edge *L*\ +4, or at
+*L*\ +5 when a training takes edge *L*\ +4, so the fill is written at edge
+*L*\ +10 at the latest. The top cannot see the deferred register, so the
+setting of the bit opens every bank's gate. It reaches the hold count
+through the banks' copy of the bit and one register, and counts from cycle
+*L*\ +2. The top therefore closes a bank's gate for edge *e* only when none
+of the following held in any of the cycles *e*\ -10 to *e*\ -1:
 
 * a lookup was sent (a window transferred with the predictor enabled),
 * a training to that bank was outstanding, from the cycle in which it is
@@ -423,7 +433,9 @@ held in any of the cycles *e*\ -10 to *e*\ -1:
 * ``sts_sweep`` of that bank was high as the top sees it,
 * a flush was in progress,
 * a stage of the reset pipeline, down to the bank's own reset register, was
-  asserted.
+  asserted,
+* the second-level bit of ``CTRL`` was set two cycles earlier, having been
+  clear.
 
 ``sts_sweep`` resets to 1, so the gate also stays open through the sweep
 after reset.
@@ -447,8 +459,9 @@ made of gates behind registers near the pins.
 An assertion in the RTL bounds each gate from the other side. With
 ``scan_en`` low, a bank's clock may rise at edge *e* only when one of the
 reasons above held for that bank in one of the cycles *e*\ -15 to *e*\ +3.
-A lookup counts in the cycle in which it is sent to any bank, and a
-training from its request at the bank's port until its ``trn_done``. The
+A lookup counts in the cycle in which it is sent to any bank, a training
+from its request at the bank's port until its ``trn_done``, and the
+second-level bit in the first cycle in which it is set. The
 bound reaches five cycles further back than the list because every reason
 reaches the gate through registers and a hold count, and three cycles past
 *e* because a training opens its bank's gate while it waits at the head of
@@ -1143,4 +1156,17 @@ either differs                 power-up was never written, and block B
                                pointer (the directed testbench's case with
                                the copies loaded differently). Release
                                1.3.1 makes the change in the RTL.
+the setting of the             a deferred read that waited for the second
+second-level bit opens every   level outlasted its bank's hold count once
+bank's gate for the hold       the window stream had stopped, and the
+count                          write that enabled the second level did not
+                               open the gate. The read was then made only
+                               when the next lookup to that bank opened
+                               it, and took that lookup's SRAM cycle, so
+                               the lookup reported no second-level check
+                               (the directed testbench's case with the
+                               second level enabled again during a
+                               stall). The gate assertion takes the
+                               setting of the bit as a reason. Release
+                               1.3.2 makes the change in the RTL.
 =============================  ===========================================

@@ -260,10 +260,19 @@ module btb_xbar (
   always_ff @(posedge clk)
     ready_gate <= {4{ready_gate_next}};
 
+  // A deferred read waits in its bank while the second level is disabled,
+  // and is made once it is enabled again. The top cannot see the deferred
+  // register, so setting the second-level bit opens every gate for the
+  // hold time: high in the cycle after the banks' copy of the bit rises.
+  logic [3:0] l2_rise;
+
+  always_ff @(posedge clk)
+    l2_rise <= {4{ctl_l2}} & ~ctl_l2_enable;
+
   always_comb
     for (int b = 0; b < 4; b++)
       activity[b] = ready_gate[b] | bank_reset_busy[b] | sweep[b] | flush_start | flush_active
-                  | flush_busy | train_active[b];
+                  | flush_busy | train_active[b] | l2_rise[b];
 
   // The counts change only under activity or while a gate is still
   // open, since a count is not zero without its gate enable.

@@ -689,13 +689,22 @@ module meander_btb #(
 
   assign lookup_sent = lookup_go & ctl_predictor;
 
+  // the second-level bit of CTRL counts in the first cycle in which it is set
+  logic ctl_l2_seen;
+  logic l2_set;
+
+  always_ff @(posedge clk)
+    ctl_l2_seen <= ctl_l2;
+
+  assign l2_set = ctl_l2 & ~ctl_l2_seen;
+
   always_ff @(posedge clk)
     training_outstanding <= (training_outstanding | bank_trn_valid) & ~bank_trn_done & ~{4{flush_start}} & {4{reset_n}};
 
   always_comb
     for (int b = 0; b < 4; b++)
       gate_reason[b] = lookup_sent | bank_trn_valid[b] | training_outstanding[b] | sts_sweep[b] | flush_start | flush_busy
-                     | ~reset_n | ~bank_reset_first[b] | ~bank_reset_mirror[b] | scan_en;
+                     | l2_set | ~reset_n | ~bank_reset_first[b] | ~bank_reset_mirror[b] | scan_en;
 
   // a bank's clock rose at the last edge when its toggle moved
   for (genvar b = 0; b < 4; b++) begin : g_gate

@@ -4,6 +4,7 @@ module meander_btb_directed_tb;
 
   import btb_model_pkg::*;
 
+  localparam bit [11:0] A_CTRL = 12'h000;
   localparam bit [11:0] A_FLUSH = 12'h004;
   localparam bit [11:0] A_STATUS = 12'h008;
   localparam bit [11:0] A_TRAINED = 12'h024;
@@ -185,8 +186,12 @@ module meander_btb_directed_tb;
   pc_t      watch_start;
   bit       watch_seen;
   bit [2:0] watch_id;
+  bit       watch_zbt_hit;
+  pc_t      watch_mid;
+  int       watch_cycles;
   bit       watch_reported;
   int       report_level;
+  int       report_cycle;
   bit       report_redirect;
   bit       report_block;
   bit       corrected_valid;
@@ -196,8 +201,12 @@ module meander_btb_directed_tb;
   bit [2:0] corrected_b_end;
   pc_t      corrected_next;
 
+  // report_cycle is k for a report in cycle t+k of a window transferred in
+  // cycle t
   always @(posedge clk)
     if (watch_armed && !watch_reported) begin
+      if (watch_seen)
+        watch_cycles++;
       if (watch_seen && win_chk1_valid === 1'b1 && win_chk1_id === watch_id) begin
         watch_reported = 1'b1;
         report_level = 1;
@@ -210,6 +219,7 @@ module meander_btb_directed_tb;
         report_block = win_chk2_block === 1'b1;
       end
       if (watch_reported) begin
+        report_cycle = watch_cycles;
         corrected_valid = win_valid === 1'b1;
         corrected_pc = win_pc;
         corrected_a_end = win_a_end;
@@ -220,8 +230,17 @@ module meander_btb_directed_tb;
       if (!watch_seen && win_valid === 1'b1 && win_pc === watch_start) begin
         watch_seen = 1'b1;
         watch_id = win_id;
+        watch_zbt_hit = win_zbt_hit === 1'b1;
+        watch_mid = win_mid_pc;
+        watch_cycles = 0;
       end
     end
+
+  int windows_transferred;
+
+  always @(posedge clk)
+    if (win_valid === 1'b1)
+      windows_transferred++;
 
   // AHB master, one transfer at a time, driven at the falling edge
 
@@ -360,6 +379,37 @@ module meander_btb_directed_tb;
     fe_redirect_valid = 1'b0;
   endtask
 
+  task automatic watch_from(pc_t start);
+    watch_start = start;
+    watch_seen = 1'b0;
+    watch_reported = 1'b0;
+    watch_armed = 1'b1;
+  endtask
+
+  // one pass from start, fetch ready until the first window is reported.
+  // with ready_at_redirect, fe_ready rises in the redirect's own cycle, so
+  // the window that waits in the issue register sends no lookup.
+  task automatic fetch_from(pc_t start, bit ready_at_redirect = 1'b0);
+    int waited;
+    watch_from(start);
+    @(negedge clk);
+    fe_ready = !ready_at_redirect;
+    @(negedge clk);
+    fe_ready = 1'b1;
+    fe_redirect_valid = 1'b1;
+    fe_redirect_pc = start;
+    @(negedge clk);
+    fe_redirect_valid = 1'b0;
+    waited = 0;
+    while (!watch_reported && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    fe_ready = 1'b0;
+    watch_armed = 1'b0;
+    repeat (20) @(negedge clk);
+  endtask
+
   // region copies
 
   function automatic bit [33:0] region_copy(int copy, bit [7:0] pointer);
@@ -377,7 +427,6 @@ module meander_btb_directed_tb;
     pc_t       branch;
     bit [7:0]  pointer;
     bit [33:0] upper;
-    int        waited;
 
     begin_case(name);
     branch = next_block(start);
@@ -401,22 +450,7 @@ module meander_btb_directed_tb;
         case_error($sformatf("region copy %0d holds %h at pointer %h after the training, expected %h",
                              copy, region_copy(copy, pointer), pointer, upper));
 
-    // one pass through the window, fetch always ready
-    watch_start = start;
-    watch_seen = 1'b0;
-    watch_reported = 1'b0;
-    watch_armed = 1'b1;
-    @(negedge clk);
-    fe_ready = 1'b1;
-    redirect_to(start);
-    waited = 0;
-    while (!watch_reported && waited < 40) begin
-      @(negedge clk);
-      waited++;
-    end
-    fe_ready = 1'b0;
-    watch_armed = 1'b0;
-    repeat (20) @(negedge clk);
+    fetch_from(start);
 
     if (!watch_seen)
       case_error($sformatf("no window transferred from start %h", start));
@@ -531,6 +565,107 @@ module meander_btb_directed_tb;
     return result;
   endfunction
 
+  // deferred read across a stall
+
+  // x and y are blocks of one bank in different sets. lookup 1 of the window
+  // x -> y enters the deferred register while the second level is disabled,
+  // and the stream then stops. once the second level is enabled again, the
+  // deferred read fills y's line into the first level (*Meander-BTB
+  // interface*, "Bank timing"), so the sequential window at y is redirected
+  // at A on win_chk1_*.
+  task automatic l2_enable_case(string name, pc_t x, pc_t y, pc_t y_target);
+    pc_t branch_x;
+    pc_t branch_y;
+    bit  settled;
+    int  passes;
+    int  windows_before;
+    int  windows_stalled;
+
+    begin_case(name);
+    branch_x = x;
+    branch_x[2:0] = 3'd5;
+    branch_y = y;
+    branch_y[2:0] = 3'd6;
+    $display("  %s: x %h, y %h, target of y %h", name, x, y, y_target);
+
+    clear_counters('{A_TRAINED});
+    send_training(training_request(branch_x, y, 3'd1, 2'd0, 4'd0));
+    send_training(training_request(branch_y, y_target, 3'd1, 2'd0, 4'd0));
+    wait_trained(2);
+    repeat (20) @(negedge clk);
+
+    // x -> y from the table, both lines in the first level
+    settled = 1'b0;
+    passes = 0;
+    while (!settled && passes < 5) begin
+      fetch_from(x);
+      passes++;
+      settled = watch_reported && watch_zbt_hit && watch_mid === y && report_level == 1 && !report_redirect;
+    end
+    if (!settled) begin
+      case_error($sformatf("no window %h -> %h from the table reported agreeing on win_chk1 in %0d passes", x, y, passes));
+      end_case();
+      return;
+    end
+
+    // y's line leaves the first level
+    clear_counters('{A_TRAINED});
+    send_training(training_request(branch_y, y_target, 3'd1, 2'd0, 4'd0));
+    wait_trained(1);
+    repeat (20) @(negedge clk);
+
+    ahb_write(A_CTRL, 32'hB);
+
+    // one window x -> y, then a stall
+    windows_before = windows_transferred;
+    watch_from(x);
+    @(negedge clk);
+    fe_redirect_valid = 1'b1;
+    fe_redirect_pc = x;
+    @(negedge clk);
+    fe_redirect_valid = 1'b0;
+    fe_ready = 1'b1;
+    @(negedge clk);
+    fe_ready = 1'b0;
+    repeat (60) @(negedge clk);
+    watch_armed = 1'b0;
+
+    ahb_write(A_CTRL, 32'hF);
+    repeat (40) @(negedge clk);
+    windows_stalled = windows_transferred - windows_before;
+
+    if (windows_stalled != 1)
+      case_error($sformatf("%0d windows transferred for one cycle of fe_ready, expected 1", windows_stalled));
+    if (!watch_seen || !watch_zbt_hit || watch_mid !== y)
+      case_error($sformatf("no window %h -> %h transferred from the table with the second level disabled", x, y));
+    else if (!watch_reported || report_level != 2 || report_cycle != 7 || report_redirect)
+      case_error($sformatf("window %h -> %h reported on win_chk%0d in cycle t+%0d with redirect %0d, expected agreeing on win_chk2 in t+7",
+                           x, y, report_level, report_cycle, report_redirect));
+
+    // the sequential window at y, the first lookup since the stall
+    fetch_from(y, 1'b1);
+    if (!watch_seen)
+      case_error($sformatf("no window transferred from start %h", y));
+    else if (watch_zbt_hit)
+      case_error($sformatf("window from %h taken from the table, expected a sequential window", y));
+    else if (!watch_reported)
+      case_error($sformatf("window id %0d from start %h never reported", watch_id, y));
+    else if (report_level == 2 && !report_redirect)
+      case_error($sformatf("window from %h reported agreeing on win_chk2 in cycle t+%0d: the deferred read did not fill its line",
+                           y, report_cycle));
+    else if (report_level != 1 || report_cycle != 6 || !report_redirect || report_block)
+      case_error($sformatf("window from %h reported on win_chk%0d in cycle t+%0d with redirect %0d block %0d, expected a redirect at A on win_chk1 in t+6",
+                           y, report_level, report_cycle, report_redirect, report_block));
+    else if (!corrected_valid)
+      case_error("no corrected window transferred in the cycle of the redirect");
+    else if (corrected_pc !== y || corrected_a_end !== 3'd6 || corrected_mid !== y_target || corrected_b_end !== 3'd7
+             || corrected_next !== next_block(y_target))
+      case_error($sformatf("corrected window pc %h a_end %0d mid %h b_end %0d next %h, expected pc %h a_end 6 mid %h b_end 7 next %h",
+                           corrected_pc, corrected_a_end, corrected_mid, corrected_b_end, corrected_next,
+                           y, y_target, next_block(y_target)));
+    end_case();
+  endtask
+
   // run
 
   initial begin
@@ -585,6 +720,10 @@ module meander_btb_directed_tb;
     flush_case("hint_at_flush_edge", 0, update, 32'd1, 32'd0);
     flush_case("reserved_before_flush_edge", -1, with_reserved(update, 111), 32'd0, 32'd1);
     flush_case("reserved_at_flush_edge", 0, with_reserved(update, 101), 32'd0, 32'd1);
+
+    // x and y in bank 2, sets 9 and 20, and y's branch taken to bank 1
+    l2_enable_case("l2_enable_deferred_fill", {34'h0_2468_ACE0, 9'd38, 3'd0}, {34'h0_2468_ACE0, 9'd82, 3'd0},
+                   {34'h1_3579_BDF1, 9'd201, 3'd2});
 
     if (failed_cases == 0) begin
       $display("DIRECTED PASS %0d cases", passed_cases);
