@@ -65,19 +65,19 @@ meander_btb,bench_l2_round_trip_bank1,5
 meander_btb,bench_l2_round_trip_bank2,5
 meander_btb,bench_l2_round_trip_bank3,5
 meander_btb,bench_lookups_per_cycle,2
-meander_btb,cell_area_um2,3376.54
+meander_btb,cell_area_um2,3373.74
 meander_btb,core_area_um2,15116
 meander_btb,die_area_um2,75580.1
 meander_btb,excepted_endpoints,2828
 meander_btb,exceptions,25
-meander_btb,hold_slack_ns,0.004631
+meander_btb,hold_slack_ns,0.00364
 meander_btb,max_delays_ns,0.851
 meander_btb,period_ns,0.851
-meander_btb,power_mw,202.061
-meander_btb,setup_slack_ns,0.05993
-meander_btb,synth_cells,15616
-meander_btb,timed_endpoints,21542
-meander_btb,wire_length_um,278213
+meander_btb,power_mw,202.034
+meander_btb,setup_slack_ns,0.079408
+meander_btb,synth_cells,15631
+meander_btb,timed_endpoints,21558
+meander_btb,wire_length_um,277452
 meander_btb_1250,bench_cycles,5250
 meander_btb_1250,bench_full_end_ns,2679.6
 meander_btb_1250,bench_full_start_ns,759.6
@@ -92,16 +92,16 @@ meander_btb_1250,bench_l2_round_trip_bank1,5
 meander_btb_1250,bench_l2_round_trip_bank2,5
 meander_btb_1250,bench_l2_round_trip_bank3,5
 meander_btb_1250,bench_lookups_per_cycle,2
-meander_btb_1250,cell_area_um2,3376.54
+meander_btb_1250,cell_area_um2,3373.74
 meander_btb_1250,core_area_um2,15116
 meander_btb_1250,die_area_um2,75580.1
 meander_btb_1250,excepted_endpoints,2828
 meander_btb_1250,exceptions,25
-meander_btb_1250,hold_slack_ns,0.004631
+meander_btb_1250,hold_slack_ns,0.00364
 meander_btb_1250,max_delays_ns,0.8
 meander_btb_1250,period_ns,0.8
-meander_btb_1250,power_mw,213.894
-meander_btb_1250,setup_slack_ns,0.00893
-meander_btb_1250,synth_cells,15616
-meander_btb_1250,timed_endpoints,21542
-meander_btb_1250,wire_length_um,278213
+meander_btb_1250,power_mw,213.896
+meander_btb_1250,setup_slack_ns,0.028408
+meander_btb_1250,synth_cells,15631
+meander_btb_1250,timed_endpoints,21558
+meander_btb_1250,wire_length_um,277452
