@@ -389,16 +389,16 @@ drives ``scan_en``.
 ==========  ===========  ==============================================  ================
 Chains      Clock        Path                                            Flip-flops
 ==========  ===========  ==============================================  ================
-0 to 15     ``clk``      ``scan_in[i]``, a segment of the top, a lockup  2,751 to 2,754
+0 to 15     ``clk``      ``scan_in[i]``, a segment of the top, a lockup  2,752 to 2,754
                          latch, one chain of each of the four banks,     each
                          ``scan_out[i]``
 16          ``ahb_clk``  the AHB domain of the top                       78
 ==========  ===========  ==============================================  ================
 
-A chain on ``clk`` holds a top segment of 285 or 286 flip-flops and four
+A chain on ``clk`` holds a top segment of 286 or 287 flip-flops and four
 bank chains of 616 or 617 flip-flops, each bank chain ending in a lockup
 latch, so its output changes half a period after the rising edge. The 17
-chains hold 44,132 flip-flops, 44,054 on ``clk`` and 78 on ``ahb_clk``.
+chains hold 44,136 flip-flops, 44,058 on ``clk`` and 78 on ``ahb_clk``.
 The lengths were traced on the final databases, and ``make scan-shift``
 shifts through every chain.
 
