@@ -1,6 +1,110 @@
 Meander-BTB releases
 ====================
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 of Meander-BTB is commit 79f5c43. It mends one fault of the
+top's bank clock gates on release 1.3.1's base, and changes nothing else
+in the design, its limits, its pins or its outline.
+
+* Setting the second-level bit of ``CTRL`` opens every bank's gate for
+  the hold count. A deferred read waits in its bank while the second
+  level is disabled, and once the window stream had stopped the gate
+  closed over it. The read was then made only at the next lookup to that
+  bank, and took that lookup's SRAM cycle. It is now made at edge *L*\ +4
+  after the write's edge *L* (*Meander-BTB specification*, "Clock
+  gating"). The gate assertion takes the setting of the bit as a reason.
+* The directed testbench gains a case that stops the stream over a
+  deferred read and enables the second level again. It fails on the
+  fault and passes on the change, and ``make check-bad-directed`` takes
+  the new term out again and must see exactly that case fail.
+* The bank's RTL, layout and views are release 1.3's. The top was laid
+  out again from synthesis against 800 ps with the flow unchanged. No ECO
+  or change in metal was made.
+
+Sign-off of release 1.3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 106 judged both levels on the build of commit 1a60c47 with ``make
+signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS at ``btb_bank`` and
+``btb_bank_1250`` (29 checks each) and at ``meander_btb`` and
+``meander_btb_1250`` (30 checks each), with the figures written to
+``runs/signoff.csv`` (commit 79f5c43). Every own check passed in run 106.
+Run 107 is the release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of the release commit 79f5c43 with an empty build
+folder (*Runs*, ``release_132.rst``): SIGNOFF PASS with the release bars
+and nothing pending at ``btb_bank`` and ``btb_bank_1250`` (30 checks
+each, record 28 of 28) and at ``meander_btb`` and ``meander_btb_1250``
+(31 checks each, record 29 of 29), each top's levels check reading the
+bank run of its own grade, every figure equal to run 106's. Its own
+checks all passed, the contract check with release 1.1 among them.
+
+Release 1.3.2 against release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 106 against run 102. Slacks are at SS for setup and FF for hold, mode
+``func``, in ps. The bank's figures are unchanged.
+
+==========================================  ====================  ====================
+Item                                        1.3.1                 1.3.2
+==========================================  ====================  ====================
+top setup at 851, 800 ps                    +59.9, +8.9           +79.4, +28.4
+top hold                                    +4.6                  +3.6
+flat setup at 851, 800 ps                   +64.7, +13.7          +65.8, +18.2
+flat hold                                   +4.8                  +5.0
+bank gate enables (flat, 851, 800 ps)       +185.4, +134.4        +208.2, +157.2
+zero-bubble loop (flat, 851, 800 ps)        +95.4, +44.4          +90.6, +39.6
+first-level read selection (flat, 800 ps)   +18.2                 +18.2
+top ports to registers (flat, 800 ps)       +13.7                 +36.8
+synthesized top cells                       15,616                15,631
+top cells placed, area                      20,375, 3,376.5 um2   20,582, 3,373.7 um2
+top hold buffers                            1,617                 1,378
+top wire length                             278,213 um            277,452 um
+top clock insertion, skew (sign-off)        454.2, 25.7 ps        391.9, 27.1 ps
+top power with the banks, 851, 800 ps       202.06, 213.89 mW     202.03, 213.90 mW
+top leakage at SS (sign-off)                0.370 mW              0.366 mW
+idle to full at 1.175, 1.25 GHz (own)       9.25%, 9.05%          9.42%, 9.25%
+top LVT share                               28.3%                 27.3%
+static IR drop, top                         1.56%, 1.65%          1.56%, 1.65%
+scan flip-flops                             44,132                44,136
+==========================================  ====================  ====================
+
+The worst flat path at 800 ps is a first-level selection inside a bank
+(+18.2 ps), as in release 1.3. The top's clock reaches its registers at
+391.9 ps mean at SS, close to release 1.3's 385.2 ps, with the tree
+builder's settings unchanged.
+
+Open in release 1.3.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* The top's hold slack at FF is +3.6 ps, with the banks timed by their
+  hand-off views; flat hold is +5.0 ps. The top's hold repair works at
+  its need, and nothing is kept in hand beyond its margin.
+* Why release 1.3.1's top clock tree started about 80 ps later than
+  release 1.3's was not found. The top of this release, placed again from
+  synthesis, has a tree of 12 levels and 190 to 438 ps at the tree
+  builder's report, like release 1.3's, with the tree builder's settings
+  the same in all three.
+* The locked bench passes with the new gate term and without it, so the
+  sign-off bench and its mutants cannot see the term. The directed
+  testbench sees it missing, on the RTL only.
+* The top's mutants check keeps the survivors of release 1.3: 28 of 30
+  (``head_bank`` in the training term of the bank gates, and the
+  predictor bit's next value held at 1 in reset) and 19 of 20 in control
+  logic (``~flush`` held at 1 in bank 1's first-level write enable).
+* Release 1.3.1's other open items stand: the AHB reset request that a
+  core clock slower than ``ahb_clk`` can miss, the directed testbench on
+  the RTL only at one phase of the two clocks, and release 1.3's items
+  (the scan enable tree's slew seen only at the ECO stage, the bank's
+  worst setup path on a static scan input, the crossbar copy loading
+  every window with the predictor disabled, the scan shift, reset and
+  bank gate states simulations at 851 ps only, no spare flip-flop used in
+  a fix, hand-off SDC registers chosen in OpenROAD sessions, the drop
+  check's power averaging and SRAM double count, DRC on the command's
+  sample of windows, typical-only SRAM views, and 198 of each bank's 262
+  response pins read by the top).
+
 Release 1.3.1
 -------------
 

@@ -139,6 +139,16 @@ Run   Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow    DRC
 103   top, 800 ps  sign-off    +8.9       0           +4.6       0           0          3,377        ``release_131.rst``
 103   both         flat        +13.7      0           +4.8       n/a         n/a        n/a          ``release_131.rst``
 104   meander_btb  cts         +1.8       0           +5.3       n/a         n/a        n/a          ``release_131.rst``
+105   meander_btb  sign-off    +79.4      0           +3.6       n/a         n/a        n/a          ``release_132.rst``
+105   top, 800 ps  sign-off    +28.4      0           +3.6       n/a         n/a        n/a          ``release_132.rst``
+106   btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_132.rst``
+106   meander_btb  sign-off    +79.4      0           +3.6       0           0          3,374        ``release_132.rst``
+106   top, 800 ps  sign-off    +28.4      0           +3.6       0           0          3,374        ``release_132.rst``
+106   both         flat        +18.2      0           +5.0       n/a         n/a        n/a          ``release_132.rst``
+107   btb_bank     sign-off    +8.9       0           +12.1      0           0          6,034        ``release_132.rst``
+107   meander_btb  sign-off    +79.4      0           +3.6       0           0          3,374        ``release_132.rst``
+107   top, 800 ps  sign-off    +28.4      0           +3.6       0           0          3,374        ``release_132.rst``
+107   both         flat        +18.2      0           +5.0       n/a         n/a        n/a          ``release_132.rst``
 ====  ===========  ==========  =========  ==========  =========  ==========  =========  ===========  =========================
 
 Run 2 and run 5 are the sign-off command's layout checks only (slack,
@@ -322,3 +332,10 @@ the changed training logic. Run 102 is the record run of release 1.3.1
 103 is the release run of commit 53c0a5d from a clean checkout. Run 104
 builds release 1.3's top again to its clock tree stage, to compare the
 two trees; its row is the flow's own timing at that stage.
+
+Run 105 is the sign-off command's slack, electrical and clocks checks
+alone on the working build of release 1.3.2's top, laid out again with
+the gate term of the second-level bit. Run 106 is the record run of
+release 1.3.2 (commit 1a60c47) on that build; its flat row is at 800 ps.
+Run 107 is the release run of commit 79f5c43 from a clean checkout with
+an empty build folder.

@@ -11,29 +11,30 @@ port complete the top level (`meander_btb`).
 
 ![Assembled layout of the top level with the contents of its four bank copies](doc/images/meander_btb_assembled_small.png)
 
-**Release 1.3.1** is commit 53c0a5d. It mends two faults of the top's
-training logic on release 1.3's base: a training request accepted at the
-flush edge F is counted in its hints or in `TRAIN_DROPPED`, and a
-training reads and compares both copies of its region entry, so that
-block B never expands targets through a copy that no training wrote. The
-bank's RTL and layout are release 1.3's. The top was laid out again from
-synthesis against 800 ps, and one layout of each level is judged by
-`btb_bank` and `meander_btb` with the specification's limits at 851 ps
-and by `btb_bank_1250` and `meander_btb_1250` with the 1.25 GHz grade's
-limits at 800 ps. Run 102 (`make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit ef33739) gave **SIGNOFF PASS** at all four
-configurations, and run 103, `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of the release commit, gave **SIGNOFF PASS** at all four
-configurations with the release bars and nothing pending, each figure
-equal to run 102's, and every own check passed in that run, the contract
-check with release 1.1 among them. `runs/release_131.rst` gives both runs
-and the directed testbench that shows the two faults, `doc/release.rst`
-what changed and what stays open, `runs/grade_1250.rst` the work at
-800 ps.
+**Release 1.3.2** is commit 79f5c43. It mends one fault of the top's
+bank clock gates on release 1.3.1's base: setting the second-level bit
+of `CTRL` opens every bank's gate for its hold count, so that a deferred
+read that waited while the second level was disabled is made at once,
+also when the window stream has stopped. The bank's RTL and layout are
+release 1.3's. The top was laid out again from synthesis against 800 ps,
+and one layout of each level is judged by `btb_bank` and `meander_btb`
+with the specification's limits at 851 ps and by `btb_bank_1250` and
+`meander_btb_1250` with the 1.25 GHz grade's limits at 800 ps. Run 106
+(`make signoff SIGNOFF_FLAGS=--record` on commit 1a60c47) gave **SIGNOFF
+PASS** at all four configurations, and every own check passed in that
+run. Run 107, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of the release commit with an empty build folder, gave
+**SIGNOFF PASS** at all four configurations with the release bars and
+nothing pending, each figure equal to run 106's, and every own check
+passed in that run, the contract check with release 1.1 among them.
+`runs/release_132.rst` gives the runs and the
+directed test that shows the fault, `doc/release.rst` what changed and
+what stays open, `runs/grade_1250.rst` the work at 800 ps.
 
-Release 1.3 (commit f35f547, the 1.25 GHz grade's base layers) is rebuilt
-from its commit with `make signoff` in a clone of the commit, and its
-sign-off stands in its release run, 100.
+Release 1.3.1 (commit 53c0a5d, the top's training fixes) and release 1.3
+(commit f35f547, the 1.25 GHz grade's base layers) are rebuilt from their
+commits with `make signoff` in a clone of the commit, and their sign-off
+stands in their release runs, 103 and 100.
 
 Releases 1.2 (commit aafc586, the base layers with spare cells) and 1.2.1
 (commit 1d1d09d, release 1.2's top fixed in metal on its spares) are
@@ -49,9 +50,11 @@ The RTL and the outline are frozen, as the specification states under
 "RTL freeze and outline", with the later changes that it lists: the
 round-robin pointer at a flush, the assertions, the loadable counters,
 the qualified early term of the bank gates, in release 1.3 that term
-as a register beside each gate, and in release 1.3.1 the count of a
+as a register beside each gate, in release 1.3.1 the count of a
 training request accepted at the flush edge and the compare of both
-region copies.
+region copies, and in release 1.3.2 the gate term of the second-level
+bit.
+
 The planned size is the first synthesis's, 22,000 cells a bank and 15,500
 at the top (105,000 in all), against the early estimate of 313,000 cells at
 `L1_WAYS` = 4. No function was added or removed to approach the estimate,
@@ -59,12 +62,11 @@ and the size limit is twice the planned size.
 
 ## Targets and results
 
-Figures come from run 102, the record run of release 1.3.1 from a clean
-checkout of commit ef33739 (`build/signoff/<configuration>` and the own
-checks after them); run 103, the release run of commit 53c0a5d, repeats
-them.
+Figures come from run 106, the record run of release 1.3.2 on commit
+1a60c47 (`build/signoff/<configuration>` and the own checks after them);
+run 107, the release run of commit 79f5c43, repeats them.
 Where a figure differs between the grades, the 851 ps figure comes first
-and the 800 ps figure second; release 1.3's figures (run 99) follow in
+and the 800 ps figure second; release 1.3.1's figures (run 102) follow in
 parentheses where the top's new layout moved them.
 
 | Item | Target | Measured, 851 ps / 800 ps | Source |
@@ -73,24 +75,25 @@ parentheses where the top's new layout moved them.
 | first-level round trip, banks 0 to 3 | 4 cycles | 4, 4, 4, 4 at both grades | same run, held by the goals check |
 | second-level round trip, banks 0 to 3 | 5 cycles | 5, 5, 5, 5 at both grades | same run, held by the goals check |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 at both levels and grades | sign-off bench and gatesim checks |
-| directed training cases: a request at the flush edge, region copies that differ | pass | 8 of 8 on the RTL; the faults put back fail their 3 cases | `make directed`, `make check-bad-directed` (CI) |
+| directed cases: a training request at the flush edge, region copies that differ, a deferred read over a stall with the second level enabled again | pass | 9 of 9 on the RTL; the faults put back fail their 4 cases | `make directed`, `make check-bad-directed` (CI) |
 | bank setup slack, SS | at least 0 | +8.9 ps / +8.9 ps | bank sign-off slack check |
 | bank hold slack | at least 0 | +12.1 ps FF, +20.9 ps SS | same |
-| top setup slack, SS | at least 0 | +59.9 ps / +8.9 ps (1.3: +81.2 ps / +30.2 ps) | top sign-off slack check, banks timed with their hand-off views |
-| top hold slack, FF | at least 0 | +4.6 ps (1.3: +1.1 ps) | same |
-| flat setup and hold slack, both modes, SS and FF | at least 0 | +64.7 ps / +13.7 ps SS, +4.8 ps FF at both (1.3: +46.4 ps / +18.2 ps, +4.7 ps) | own check `make flat-timing` at both periods |
+| top setup slack, SS | at least 0 | +79.4 ps / +28.4 ps (1.3.1: +59.9 ps / +8.9 ps) | top sign-off slack check, banks timed with their hand-off views |
+| top hold slack, FF | at least 0 | +3.6 ps (1.3.1: +4.6 ps) | same |
+| flat setup and hold slack, both modes, SS and FF | at least 0 | +65.8 ps / +18.2 ps SS, +5.0 ps FF at both (1.3.1: +64.7 ps / +13.7 ps, +4.8 ps) | own check `make flat-timing` at both periods |
 | bank port-register skew | within 42.5 ps | 18.7 ps | bank sign-off clocks check |
-| bank port minimum delays kept by the top | every group at or below its derived figure, at both periods | 7 of 7 groups at 851 and 800 ps; the top gives at least 55.6 ps behind the responses (derived 40), 59.8 ps behind `trn_done` and 62.2 ps behind `sts_sweep` (derived 45) | own check `make partition-budgets` |
-| worst slack of each path class, both grades | at least 0 | every class positive at both periods; at 800 ps flat, top ports to registers +13.7 ps, first-level selection +18.2 ps, loop +44.4 ps, gate enables +134.4 ps (`doc/release.rst`) | own check `make timing-classes` (`runs/timing_classes.rst`) |
-| insertion delay and skew of `clk` | as built | bank 229.0 ps mean, 45.6 ps skew (23.4 ps at port registers); top registers 454.2 ps, 22.7 ps (18.4 ps); SS (1.3: top 385.2 ps) | own check `make clock-tree` (`runs/clock_tree.rst`) |
+| bank port minimum delays kept by the top | every group at or below its derived figure, at both periods | 7 of 7 groups at 851 and 800 ps; the top gives at least 49.2 ps behind the responses (derived 35), 52.7 ps behind `trn_done` and 54.3 ps behind `sts_sweep` (derived 40) | own check `make partition-budgets` |
+| worst slack of each path class, both grades | at least 0 | every class positive at both periods; at 800 ps flat, first-level selection +18.2 ps, top ports to registers +36.8 ps, loop +39.6 ps, gate enables +157.2 ps (`doc/release.rst`) | own check `make timing-classes` (`runs/timing_classes.rst`) |
+| insertion delay and skew of `clk` | as built | bank 229.0 ps mean, 45.6 ps skew (23.4 ps at port registers); top registers 391.9 ps, 20.4 ps (18.1 ps); SS (1.3.1: top 454.2 ps) | own check `make clock-tree` (`runs/clock_tree.rst`) |
 | static IR drop | 1% bank, 2% top (3% in all) | bank 0.78% / 0.83%, top 1.56% / 1.65% | sign-off IR checks, top fed at the bump sites |
-| idle to full standard-cell power | at most 15% at both clocks | 9.25% (2.731 of 29.520 mW) / 9.05% (2.837 of 31.350 mW) (1.3: 9.54% / 9.35%) | own check `make checks-power` at both clocks, each bank copy from its own activity, SS |
-| SLVT share | at most 32% | 0% at both levels; LVT 12.1% of the bank's cells, 28.3% of the top's (1.3: 30.1%) | own check `make checks-vt` |
-| leakage at SS | counted against the idle ratio | bank 1.204 mW, top 0.370 mW (1.3: 0.376) | sign-off power check |
+| idle to full standard-cell power | at most 15% at both clocks | 9.42% (2.776 of 29.460 mW) / 9.25% (2.893 of 31.290 mW) (1.3.1: 9.25% / 9.05%) | own check `make checks-power` at both clocks, each bank copy from its own activity, SS |
+| SLVT share | at most 32% | 0% at both levels; LVT 12.1% of the bank's cells, 27.3% of the top's (1.3.1: 28.3%) | own check `make checks-vt` |
+| leakage at SS | counted against the idle ratio | bank 1.204 mW, top 0.366 mW (1.3.1: 0.370) | sign-off power check |
 | bank utilization | 62% | 62.8% with spares | sign-off placement check |
 | spare cells | about 2% of placed cells, every group within its pitch | 608 in a bank, 475 at the top | own checks `make <level>-check-spares` |
 | bank clocks while fetch is ready with no lookup | stopped | 0 edges a bank after reset, with the predictor disabled, in idle and after a front-end redirect in the ready cycle of a stall; every cycle with the table disabled and at full load | own checks `make assertions`, `make gate-states` |
-| scan chains | 16 a bank, 17 at the top | 16 (9,870 flip-flops), 17 (44,132), spare flip-flops apart | own check `make scan-shift` |
+| deferred read waiting for the second level over a stall | made once the second level is enabled | bank clocked at edges L+3 to L+15 after the `CTRL` write's edge L, read at L+4, fill at L+9 (RTL) | `make directed` (CI) |
+| scan chains | 16 a bank, 17 at the top | 16 (9,870 flip-flops), 17 (44,136), spare flip-flops apart | own check `make scan-shift` |
 | control outputs unknown after reset | 0 | 0 at both levels | own check `make reset-x` |
 | die | about 1.2 to 1, frozen | 300.996 x 251.1 um, 75,580 um2 (1.199 to 1); bank 14,514 um2 | sign-off goals check |
 | pins, pin order and outline | those of release 1.1 | equal at both levels: the bank's view, the top's 448 signal pins, their order, its VDD and VSS pin shapes and the outline | own check `make check-contract` |
@@ -98,27 +101,26 @@ parentheses where the top's new layout moved them.
 | mutants caught, all and control | 85% and 70% | bank 30 of 30 and 20 of 20, top 28 of 30 and 19 of 20 | sign-off mutants check |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off coverage check |
 | router violations, DRC, LVS | 0 | 0, pass, pass at both levels | sign-off routing, drc and lvs checks |
-| cells | at most 44,000 a bank, 31,000 top (twice the planned size) | 22,331 a bank, 15,616 top (synthesized; 1.3: 15,517) | sign-off size check |
+| cells | at most 44,000 a bank, 31,000 top (twice the planned size) | 22,331 a bank, 15,631 top (synthesized; 1.3.1: 15,616) | sign-off size check |
 | hand-off views | every view, committed views equal to built | pass at both levels; plain SDC for each grade, mode and corner | `make handoff`, sign-off rebuilt check, own check `make check-handoff-sdc` |
 
 Every bank is equal, so the round trips are the same for each bank by
 construction; the bench measures them at the ports for each bank.
 
-Release 1.3.1 against release 1.3 (run 102 and run 99; the bank is
+Release 1.3.2 against release 1.3.1 (run 106 and run 102; the bank is
 unchanged):
 
-| Item | 1.3 | 1.3.1 |
+| Item | 1.3.1 | 1.3.2 |
 |---|---|---|
-| top setup, 851 / 800 ps | +81.2 / +30.2 ps | +59.9 / +8.9 ps |
-| top hold, FF | +1.1 ps | +4.6 ps |
-| clock tree, top registers: insertion, skew (sign-off) | 385 ps, 36.2 ps | 454 ps, 25.7 ps |
-| top cells, synthesized and placed | 15,517, 20,161 | 15,616, 20,375 |
-| top standard-cell area | 3,389 um2 | 3,377 um2 |
-| top hold buffers | 1,503 | 1,617 |
-| top wire length | 277,410 um | 278,213 um |
-| top power with the banks, 851 / 800 ps | 202.21 / 214.04 mW | 202.06 / 213.89 mW |
-| request accepted at edge F, its hints and drop | counted nowhere | counted |
-| training compare of the region entry | copy 0 only | both copies |
+| top setup, 851 / 800 ps | +59.9 / +8.9 ps | +79.4 / +28.4 ps |
+| top hold, FF | +4.6 ps | +3.6 ps |
+| clock tree, top registers: insertion, skew (sign-off) | 454 ps, 25.7 ps | 392 ps, 27.1 ps |
+| top cells, synthesized and placed | 15,616, 20,375 | 15,631, 20,582 |
+| top standard-cell area | 3,377 um2 | 3,374 um2 |
+| top hold buffers | 1,617 | 1,378 |
+| top wire length | 278,213 um | 277,452 um |
+| top power with the banks, 851 / 800 ps | 202.06 / 213.89 mW | 202.03 / 213.90 mW |
+| deferred read waiting for the second level over a stall | made at the next lookup to its bank, in that lookup's SRAM cycle | made at the fourth edge after the core domain takes the `CTRL` write |
 
 ## Closed and open
 
@@ -132,19 +134,21 @@ register, with the redirect case as a passing test; the partition budgets
 at both periods; the hand-off views of both levels with plain SDC for each
 grade; the contract with release 1.1 at both levels: pins, pin order,
 supply pin shapes and outline; the count of a training request accepted
-at the flush edge and the compare of both region copies, each with a
-directed test that fails on the fault. The pending list is empty.
+at the flush edge, the compare of both region copies and the gate term
+of the second-level bit, each with a directed test that fails on the
+fault. The pending list is empty.
 
 Open, each written down in `doc/release.rst`:
 
-* The top's hold slack at FF is +4.6 ps; the top's hold repair works at
+* The top's hold slack at FF is +3.6 ps; the top's hold repair works at
   its need and keeps nothing in hand beyond its margin.
-* The top's clock tree reaches its registers 69 ps later than release
-  1.3's (454 against 385 ps at SS) with the same settings: its whole
-  trunk starts about 80 ps later (run 104), and why the tree builder
-  chose it was not found. The top's worst setup path at 800 ps runs from
-  `rst_n` to the early term register of bank 3's gate, at +8.9 ps
-  (release 1.3's worst: +30.2 ps).
+* Why release 1.3.1's top clock tree started about 80 ps later than
+  release 1.3's was not found. This release's top, placed again from
+  synthesis, reaches its registers at 392 ps like release 1.3's, with
+  the tree builder's settings the same in all three.
+* The locked bench passes with the gate term of the second-level bit and
+  without it, so the sign-off bench and the mutants check cannot see the
+  term; the directed testbench sees it missing.
 * The directed testbench runs on the RTL only.
 * An AHB reset leaves a request raised at its first edge high for one
   `ahb_clk` cycle, which a core clock slower than `ahb_clk` can miss; the
@@ -157,7 +161,10 @@ Open, each written down in `doc/release.rst`:
   bit's next value at 1 in reset, which changes only the bank clocks; the
   sign-off bench cannot see them and runs without assertions, while `make
   assertions` and `make check-bad-gate-assertions` catch it. The other holds
-  a bit of `head_bank` at 0 in the training term of the bank gates.
+  a bit of `head_bank` at 0 in the training term of the bank gates. In
+  control logic it catches 19 of 20; the survivor holds `~flush` at 1 in
+  bank 1's first-level write enable, since no sign-off bench run makes a
+  first-level write in the cycle of a flush.
 * The bank's worst setup path at both periods is a static scan input at
   +8.9 ps, since the constraints keep the scan inputs in the top's share
   at both grades; its worst functional path is a first-level selection.
@@ -188,8 +195,8 @@ inputs, the partition budget check's bad inputs, the assertions on the RTL
 redirect case) and the bad inputs of the assertions, the contract check on
 the committed views with its bad inputs, the spare check at both levels
 with its bad inputs, the bank gate states' bad inputs, and the directed
-training testbench with the faults that it must fail. On commit ef33739,
-in a fresh clone with an empty HOME, its 27 steps passed in 19 minutes,
+testbench with the faults that it must fail. On commit 1a60c47, in a
+fresh clone with an empty HOME, its 27 steps passed in 18 minutes,
 beside the record run; later commits change only the recorded figures,
 the tables that the sign-off run writes again, the documents and the
 run records.
