@@ -200,6 +200,8 @@ CI
 ``.ci/run`` in a fresh clone of commit 1a60c47 with an empty HOME: 27 of
 27 steps passed in 18 minutes. ``directed`` passed 9 of 9 cases, and
 ``check-bad-directed`` saw each of its three faults fail exactly its
-cases. The top's mutants in CI kept the same survivors.
+cases. The top's mutants in CI kept the same survivors. The same run on
+commit bfecbf7, after the release commit and the records, also passed 27
+of 27 steps in 18 minutes.
 
 Not run: the directed testbench on the netlists. It runs on the RTL only.
